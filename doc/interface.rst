@@ -1,0 +1,533 @@
+.. ===========================================================================
+.. interface.rst : ports, formats, registers and ordering rules
+.. ===========================================================================
+
+=====================================
+Lungfish-RDT Read Tracker: Interface
+=====================================
+
+1. Overview
+===========
+
+The read tracker ``rdt_tracker`` takes read descriptors from the transmit
+scheduler, returns one request header for each, and matches the response
+headers that the fabric delivers on two planes. Every accepted response
+header leaves as exactly one placement descriptor for the DMA write engine.
+A message whose segments have all been placed produces a completion record,
+and a message that times out produces a retransmit record. Both go to the
+scheduler. A 32-bit register port on its own clock carries configuration and
+counters.
+
+This document gives what is seen at the ports and registers, fully enough to
+verify the block from. The internal pipeline is described in the
+specification.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test inputs
+----------------------------------
+
+The block has two clocks, asynchronous to each other, and one reset for each.
+
+========== ===== ===== ====================================================
+Port       Dir   Width Description
+========== ===== ===== ====================================================
+core_clk   in    1     Core clock, 1.25 ns (800 MHz)
+core_rst_n in    1     Core reset, active low, asynchronous assert
+cfg_clk    in    1     Register port clock, 10 ns (100 MHz)
+cfg_rst_n  in    1     Register port reset, active low, asynchronous assert
+scan_en    in    1     Scan shift enable, 0 in functional operation
+test_mode  in    1     Test mode, 0 in functional operation
+scan_in    in    8     Scan chain inputs
+scan_out   out   8     Scan chain outputs, driven low until scan insertion
+========== ===== ===== ====================================================
+
+2.2 Data ports
+--------------
+
+All data ports are synchronous to ``core_clk`` and use a valid/ready
+handshake. A transfer takes place on a rising edge where valid and ready are
+both high. The block never lowers an asserted output valid, or changes the
+data under it, until the transfer has taken place, except at a core reset.
+An output valid never depends on the ready of the same port in the same
+cycle.
+
+=============== ===== ===== ========================================
+Port            Dir   Width Description
+=============== ===== ===== ========================================
+pln0_hdr_valid  in    1     Plane 0 response header valid
+pln0_hdr_data   in    96    Plane 0 response header (section 3.3)
+pln0_hdr_ready  out   1     Plane 0 response header ready
+pln1_hdr_valid  in    1     Plane 1 response header valid
+pln1_hdr_data   in    96    Plane 1 response header (section 3.3)
+pln1_hdr_ready  out   1     Plane 1 response header ready
+dma_plc_valid   out   1     Placement descriptor valid
+dma_plc_desc    out   96    Placement descriptor (section 3.4)
+dma_plc_ready   in    1     Placement descriptor ready
+sch_rd_valid    in    1     Read descriptor valid
+sch_rd_desc     in    128   Read descriptor (section 3.1)
+sch_rd_ready    out   1     Read descriptor ready
+sch_req_valid   out   1     Request header valid
+sch_req_hdr     out   96    Request header (section 3.2)
+sch_req_ready   in    1     Request header ready
+sch_cpl_valid   out   1     Completion record valid
+sch_cpl_data    out   64    Completion record (section 3.5)
+sch_cpl_ready   in    1     Completion record ready
+sch_rtx_valid   out   1     Retransmit record valid
+sch_rtx_data    out   64    Retransmit record (section 3.6)
+sch_rtx_ready   in    1     Retransmit record ready
+=============== ===== ===== ========================================
+
+2.3 Register port
+-----------------
+
+The register port is synchronous to ``cfg_clk``.
+
+============ ===== ===== ===============================================
+Port         Dir   Width Description
+============ ===== ===== ===============================================
+reg_req      in    1     Access request
+reg_write    in    1     1 for a write, 0 for a read
+reg_addr     in    8     Register word address
+reg_wdata    in    32    Write data
+reg_ack      out   1     Access done, high for exactly one cycle
+reg_rdata    out   32    Read data, valid in the cycle where reg_ack is high
+============ ===== ===== ===============================================
+
+An access starts when ``reg_req`` is high and the port is idle.
+``reg_write``, ``reg_addr`` and ``reg_wdata`` must be held stable while
+``reg_req`` is high. The block answers with a single-cycle ``reg_ack``. The
+requester must lower ``reg_req`` in the cycle after it sees ``reg_ack``, and
+the block starts no new access until it has seen ``reg_req`` low. A write
+to a register that has no write effect, and any access to an unused address,
+is acknowledged normally, and a read of an unused address returns zero.
+``reg_rdata`` is zero in every cycle where ``reg_ack`` is low.
+
+3. Formats
+==========
+
+Bit 0 is the least significant bit of every field. Segments are 256 bytes.
+
+3.1 Read descriptor
+-------------------
+
+The read descriptor ``sch_rd_desc`` has the fields below.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+10:0      dest          Destination, the index of its context
+22:11     buf_handle    Receive buffer handle, returned in every record
+32:23     seg_count_m1  Message length in segments, minus one
+80:33     remote_addr   Remote address bits 55:8, copied into the request
+127:81    reserved      Must be zero; a descriptor with any bit set is still
+                        tracked and is counted in RESERVED_BITS
+========= ============= ======================================================
+
+3.2 Request header
+------------------
+
+One request header ``sch_req_hdr`` leaves for each accepted descriptor, in
+the order in which the descriptors were accepted.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+10:0      dest          From the descriptor
+30:11     msg_id        Message ID given from the destination's context
+40:31     seg_count_m1  From the descriptor
+47:41     spray         Bits 18:12 of the destination's new spray state
+95:48     remote_addr   From the descriptor
+========= ============= ======================================================
+
+3.3 Response header
+-------------------
+
+Each plane delivers response headers ``plnN_hdr_data`` with the fields below.
+Each header stands for one segment of payload held by the receive pipeline.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+10:0      dest          Destination of the message
+30:11     msg_id        Message ID
+40:31     seg_offset    Segment index within the message
+95:41     meta          Receive pipeline's payload tag, byte count and flags;
+                        not interpreted, copied to the placement descriptor
+========= ============= ======================================================
+
+The message key is ``{msg_id, dest}``, 31 bits, with ``dest`` in the low
+bits. Every comparison uses the whole key.
+
+3.4 Placement descriptor
+------------------------
+
+One placement descriptor ``dma_plc_desc`` leaves for every accepted
+response header.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+54:0      meta          Header bits 95:41, unchanged
+57:55     reason        Action and reason code, below
+58        plane         Plane of the header (0 or 1)
+70:59     buf_handle    Handle of the matched message; zero when unmatched
+80:71     seg_offset    From the header
+81        done          1 when this segment completed its message
+92:82     dest          From the header
+95:93     seq           Count, modulo 8, of earlier descriptors of the same
+                        plane since the last core reset
+========= ============= ======================================================
+
+The reason codes are given in the table below. Only code 0 places the
+payload. Every other code tells the DMA engine to release it.
+
+===== =============== =====================================================
+Code  Name            Condition, tested in this order
+===== =============== =====================================================
+5     unmatched       No live message has the key
+4     beyond_length   ``seg_offset`` > ``seg_count_m1`` of the message
+2     old_duplicate   ``seg_offset`` < 8 x window base
+3     out_of_window   ``seg_offset`` >= 8 x window base + 128
+1     duplicate       The segment's bit is already set in the window
+0     place           Otherwise; the bit is set
+===== =============== =====================================================
+
+Codes 6 and 7 are never produced.
+
+3.5 Completion record
+---------------------
+
+A completion record ``sch_cpl_data`` leaves once for each message whose
+segments 0 to ``seg_count_m1`` have all been placed.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+10:0      dest          Message destination
+30:11     msg_id        Message ID
+42:31     buf_handle    Message buffer handle
+52:43     seg_count_m1  Message length
+56:53     stamp         Epoch at which the message was inserted
+60:57     epoch         Epoch at completion
+61        plane         Plane of the completing segment
+63:62     reserved      Zero
+========= ============= ======================================================
+
+3.6 Retransmit record
+---------------------
+
+A retransmit record ``sch_rtx_data`` leaves once for each message that timed
+out. The message is dropped from the tracker, so every later header for it
+is unmatched.
+
+========= ============= ======================================================
+Bits      Field         Meaning
+========= ============= ======================================================
+10:0      dest          Message destination
+30:11     msg_id        Message ID
+42:31     buf_handle    Message buffer handle
+49:43     window_base   Window base in 8-segment steps: every segment below
+                        8 x window_base has been placed
+59:50     seg_count_m1  Message length
+63:60     epoch         Epoch at eviction
+========= ============= ======================================================
+
+4. Operation
+============
+
+4.1 Reads
+---------
+
+A descriptor accepted on ``sch_rd`` takes the next message ID and the spray
+state from the context of its destination. Every context holds a 20-bit next
+message ID and a 19-bit spray state, both zero after a core reset. For a
+descriptor to destination ``d``:
+
+* ``msg_id`` is the context's next message ID, and the next message ID
+  becomes ``msg_id + 1`` modulo 2^20;
+* the spray state becomes ``(spray + SPRAY_STRIDE)`` modulo 2^19, and the
+  request header carries bits 18:12 of the new value;
+* the message is entered in the tracker with window base 0, an empty window
+  and the current epoch as its stamp;
+* its request header is offered on ``sch_req`` no earlier than the cycle in
+  which the message can be matched, so a response to it is never unmatched.
+
+Descriptors to one destination take consecutive message IDs in acceptance
+order, including descriptors accepted back to back.
+
+The tracker holds 1,024 messages in four hash ways of 256 slots, and 32 more
+in an overflow stash (``STASH_DEPTH`` = 32). Each key has one candidate slot
+in each way, at the index given in section 4.3. An insert searches the
+four candidate slots starting at a start way, takes the first free one, and
+otherwise takes the lowest free stash entry. The start way is 0 after a core
+reset and advances by one, modulo 4, after every insert. A message stays in
+its slot or stash entry until it completes or is evicted.
+
+Accepted descriptors wait in a two-entry input buffer, and
+``sch_rd_ready`` is high whenever that buffer has room. The descriptor at the
+head of the buffer is held only in the cases below:
+
+* the four candidate slots of its key and every stash entry are full;
+* the request FIFO lacks room for every descriptor in flight;
+* a seed apply is draining the pipelines (section 5.3);
+* the retransmit FIFO is full and the aging scan waits on an expired message
+  (section 4.5).
+
+``sch_rd_ready`` is low while the core domain is in reset, while it clears
+its memories after a reset, and through its quiet period (section 4.6). A held descriptor blocks the ones behind it. The
+sustained rate is one descriptor every two cycles.
+
+4.2 Responses
+-------------
+
+Each plane has its own two-entry input buffer, and ``plnN_hdr_ready`` is
+high whenever that buffer has room. The tracker issues one header every two
+cycles into its response pipeline. When both planes hold a header, the
+plane that did not issue last goes next. Headers of one plane are processed
+in their arrival order.
+
+Each issued header is matched by its key against every live message, then
+judged against that message's length and delivery window by the rules of
+section 3.4, and leaves as one placement descriptor. Descriptors leave in
+issue order, so the ``plane`` field shows the order in which the two planes
+were served. The window of a message covers the 128 segments from 8 x base.
+After each placed segment, the window slides by whole 8-segment steps over
+the received prefix: the base grows by the number of complete leading groups
+of 8 set bits. When every segment from 0 to ``seg_count_m1`` is placed, the
+placement descriptor carries ``done`` = 1, a completion record is queued and
+the message is dropped.
+
+An issued header sees the result of every header issued before it. The
+latency, from the edge that accepts a header to the edge that transfers its
+placement descriptor, is at most 8 cycles while ``dma_plc_ready`` is high and
+the header waits behind no other header. The sustained rate is one header
+every two cycles, shared by both planes.
+
+4.3 Hash
+--------
+
+The index of a key in way ``w`` (0 to 3) uses the 31-bit seed register
+``HASH_SEEDw``:
+
+* ``x = key XOR HASH_SEEDw``;
+* ``y = x`` rotated left by ``7 x w`` bits within 31 bits;
+* ``index = y[7:0] XOR y[15:8] XOR y[23:16] XOR {0, y[30:24]}``.
+
+4.4 Epochs
+----------
+
+The epoch is a 4-bit count that is 0 after a core reset. It advances by one
+when ``EPOCH_LENGTH`` cycles have passed since the last advance and the
+aging scan has visited every slot and stash entry since then. A message's
+age is ``(epoch - stamp)`` modulo 16.
+
+4.5 Aging and retransmission
+----------------------------
+
+The aging scan visits each way's slots in index order, one slot per way
+every ``SCAN_INTERVAL`` frames of two cycles, and the stash entries at the
+same pace. A visited message whose age is ``TIMEOUT`` or more is evicted:
+it is dropped and a retransmit record is queued. An eviction waits while a
+header in the response pipeline holds the message, so a header issued
+before the eviction sees the message live, and one issued after sees it
+unmatched. While the retransmit FIFO is full, the scan stops on the expired
+message and ``sch_rd_ready`` stays low.
+
+A message inserted at stamp ``s`` is therefore evicted after the epoch has
+reached ``s + TIMEOUT`` and before it passes ``s + TIMEOUT + 1``. With the
+register limits of section 5, a message lives at most 2.5 ms, below the
+2.6 ms in which one destination at the full rate can reuse a message ID.
+
+4.6 Resets
+----------
+
+The two resets are independent. Each is asserted asynchronously and released
+on its own clock after two edges.
+
+A core reset, alone or with the register reset:
+
+* drops every open message without records and clears every output FIFO;
+* lowers every valid and ready of the core ports from the first edge of the
+  reset, and keeps them low while it lasts;
+* zeroes the counters, the epoch, the start way and the ``seq`` counts;
+* clears the context table and windows, which takes 2,048 cycles after the
+  reset ends; plane headers are accepted from the first cycle after the
+  reset ends and leave as unmatched;
+* asks the register file for the configuration again, and keeps intake
+  closed for a quiet period of ``(TIMEOUT + 1) x EPOCH_LENGTH`` cycles of the
+  configuration received, counted from its arrival. During that time plane
+  headers are still accepted and leave as unmatched, so a late response from
+  before the reset never matches a reused message ID. The DMA engine's
+  payload queues and the receive pipeline must be reset with ``core_rst_n``
+  (see the integration notes).
+
+A register reset alone:
+
+* lowers ``reg_ack`` and ignores ``reg_req`` while it lasts;
+* leaves the core running with its configuration and counters;
+* reloads the configuration registers from the core's live values before it
+  acknowledges the first access after the reset; if the core is itself in
+  reset, the register defaults stand and the core receives them when it asks.
+
+5. Registers
+============
+
+5.1 Map
+-------
+
+Addresses are word addresses on ``reg_addr``. Configuration registers are
+held in the register file and take effect in the core only by an apply
+(section 5.3). Counters are read from the core.
+
+======= ================ ====== ============ ===================================
+Address Name             Access Reset        Fields
+======= ================ ====== ============ ===================================
+0x00    ID               RO     0x52445401   Block identifier and version
+0x01    CONTROL          RW     0x00000000   [0] APPLY
+0x02    STATUS           RO/W1C 0x00000000   [0] CORE_RESET, [1] APPLY_BUSY,
+                                             [2] APPLY_REFUSED, [3] QUIET,
+                                             [4] ZERO_READ
+0x04    HASH_SEED0       RW     0x2545F491   [30:0] seed of way 0
+0x05    HASH_SEED1       RW     0x1B873593   [30:0] seed of way 1
+0x06    HASH_SEED2       RW     0x4CF5AD43   [30:0] seed of way 2
+0x07    HASH_SEED3       RW     0x68E31DA4   [30:0] seed of way 3
+0x08    EPOCH_LENGTH     RW     0x00013880   [16:0] cycles of core_clk
+0x09    TIMEOUT          RW     0x00000008   [3:0] epochs
+0x0A    SCAN_INTERVAL    RW     0x00000040   [6:0] frames
+0x0B    SPRAY_STRIDE     RW     0x0004F1BB   [18:0] spray state increment
+0x10    READS            RO     0            Descriptors accepted
+0x11    RESPONSES        RO     0            Headers accepted, both planes
+0x12    PLACED           RO     0            Descriptors with reason 0
+0x13    DUPLICATES       RO     0            Reason 1
+0x14    OLD_DUPLICATES   RO     0            Reason 2
+0x15    OUT_OF_WINDOW    RO     0            Reason 3
+0x16    BEYOND_LENGTH    RO     0            Reason 4
+0x17    UNMATCHED        RO     0            Reason 5
+0x18    COMPLETIONS      RO     0            Completion records queued
+0x19    RETRANSMITS      RO     0            Retransmit records queued
+0x1A    STASH_INSERTS    RO     0            Messages inserted into the stash
+0x1B    RESERVED_BITS    RO     0            Descriptors with reserved bits set
+0x1C    OPEN_MESSAGES    RO     0            Messages now open
+0x1D    EPOCH            RO     0            [3:0] current epoch
+======= ================ ====== ============ ===================================
+
+Bits not listed read as zero and ignore writes. Counters are 32 bits, wrap
+at 2^32, are zeroed by a core reset and are not writable. A write to a
+counter or to ID is acknowledged and has no effect.
+
+The effective values in the core are limited as below, so that the lifetime
+bound of section 4.5 holds. The register reads back what was written.
+
+============== ===================== ========================================
+Register       Effective range       Out-of-range value acts as
+============== ===================== ========================================
+TIMEOUT        1 to 14               0 acts as 1, 15 acts as 14
+SCAN_INTERVAL  1 to 127              0 acts as 1
+EPOCH_LENGTH   1 to 131,071          0 acts as 1
+============== ===================== ========================================
+
+5.2 Status
+----------
+
+The status bits are given in the table below.
+
+============== ======= =====================================================
+Bit            Access  Meaning
+============== ======= =====================================================
+CORE_RESET     RO      The core domain is in reset or clearing its memories
+APPLY_BUSY     RO      An apply is in progress; equal to CONTROL.APPLY
+APPLY_REFUSED  W1C     The last apply that changed a seed was refused
+QUIET          RO      Intake is closed for the quiet period after a reset
+ZERO_READ      W1C     A counter read completed with zero because the core
+                       domain was in reset
+============== ======= =====================================================
+
+Status bits are seen through synchronizers, so they lag the core by a few
+``cfg_clk`` cycles.
+
+5.3 Apply
+---------
+
+Writing CONTROL with bit 0 set starts an apply, unless one is already in
+progress. CONTROL.APPLY reads 1 until the core has answered. The apply sends
+every configuration register to the core in one transfer.
+
+* If every seed equals the core's live seed, the new values take effect at
+  once and the apply is accepted.
+* If any seed differs, the core closes intake, waits until both pipelines
+  have drained, and then takes the new values only if no message is open.
+  Otherwise it refuses the whole apply, sets APPLY_REFUSED and reopens
+  intake. The live configuration is then unchanged.
+
+While an apply is in progress, a write to a configuration register waits
+until the apply is answered, which takes at most a few hundred core cycles
+once the core is out of reset. While the core domain is in reset, no apply
+is answered. Writes are then not held, and a pending apply is answered once
+the core has left reset and taken the configuration.
+
+5.4 Counter reads
+-----------------
+
+A read of a counter or of EPOCH samples the value in the core and returns it.
+The value is the counter's value at some cycle between the start and the end
+of the access. While the core domain is in reset, the read completes with
+zero and sets ZERO_READ.
+
+6. Where requests meet
+======================
+
+The outcome of every case in which two requests can meet on one message,
+slot, way or register is given in the table below.
+
+==================================== ===========================================
+Case                                 Outcome
+==================================== ===========================================
+Both planes on one message           Served in issue order; each header sees all
+                                     earlier ones. The first header for a segment
+                                     is placed and a later one is a duplicate.
+                                     Which plane goes first is shown by the order
+                                     of the placement descriptors.
+Duplicate of a placed segment        Duplicate (1), or old duplicate (2) once the
+                                     window has slid past it.
+Completion against a late response   A header issued after the completing header
+                                     is unmatched, even if the slot has been
+                                     filled again by another message.
+Eviction against an in-flight header A header issued before the eviction sees the
+                                     message; one issued after is unmatched. The
+                                     retransmit record's window base includes
+                                     every segment placed before the eviction.
+Insert against lookup                A header is never unmatched for a message
+                                     whose request header has left. A header for
+                                     a key inserted after the header was issued
+                                     is unmatched.
+Two descriptors to one destination   Consecutive message IDs in acceptance order.
+Seed apply during traffic            Intake closes and both pipelines drain. The
+                                     apply takes effect only with no message open,
+                                     and is otherwise refused with no change.
+Apply with unchanged seeds           Takes effect at once, traffic continues.
+Core reset alone                     Section 4.6; the register side is unaffected,
+                                     and a counter read during the reset returns
+                                     zero with ZERO_READ set.
+Register reset alone                 Section 4.6; traffic and counters continue.
+Register write during an apply       Waits for the apply's answer, then completes.
+==================================== ===========================================
+
+7. Timing at the ports
+======================
+
+Every input is captured in a register before any logic other than an input
+buffer select, and every output leaves a register through the reset gate.
+The port budgets are given in the table below, counted from the mean clock
+arrival at the registers.
+
+============= =========== ======================================
+Ports         Clock       Outside delay, input and output
+============= =========== ======================================
+pln0_, pln1_  core_clk    500 ps
+dma_          core_clk    560 ps
+sch_          core_clk    690 ps
+reg_          cfg_clk     4 ns
+scan_         both        30% of the period, in shift mode
+============= =========== ======================================

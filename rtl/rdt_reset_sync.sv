@@ -1,0 +1,27 @@
+// ============================================================================
+// rdt_reset_sync.sv : asynchronous assert, synchronous release
+// ============================================================================
+module rdt_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_out
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_n <= 1'b0;
+      stage2_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      stage2_n <= stage1_n;
+    end
+  end
+
+  // Scan drives the reset straight from the port so that it is controllable
+  assign rst_out = test_mode ? !rst_n_in : !stage2_n;
+
+endmodule
