@@ -356,8 +356,11 @@ A core reset, alone or with the register reset:
   reset ends; plane headers are accepted from the first cycle after the
   reset ends and leave as unmatched;
 * asks the register file for the configuration again, and keeps intake
-  closed for a quiet period of ``(TIMEOUT + 1) x EPOCH_LENGTH`` cycles of the
-  configuration received, counted from its arrival. During that time plane
+  closed for a quiet period that ends when the epoch has advanced
+  ``TIMEOUT + 1`` times under the configuration received, counted from its
+  arrival. An epoch advance needs a full scan pass as well as
+  ``EPOCH_LENGTH`` cycles (section 4.4), so the quiet period covers the
+  longest life of a message from before the reset. During that time plane
   headers are still accepted and leave as unmatched, so a late response from
   before the reset never matches a reused message ID. The DMA engine's
   payload queues and the receive pipeline must be reset with ``core_rst_n``
@@ -481,38 +484,41 @@ zero and sets ZERO_READ.
 The outcome of every case in which two requests can meet on one message,
 slot, way or register is given in the table below.
 
-==================================== ===========================================
-Case                                 Outcome
-==================================== ===========================================
-Both planes on one message           Served in issue order; each header sees all
-                                     earlier ones. The first header for a segment
-                                     is placed and a later one is a duplicate.
-                                     Which plane goes first is shown by the order
-                                     of the placement descriptors.
-Duplicate of a placed segment        Duplicate (1), or old duplicate (2) once the
-                                     window has slid past it.
-Completion against a late response   A header issued after the completing header
-                                     is unmatched, even if the slot has been
-                                     filled again by another message.
-Eviction against an in-flight header A header issued before the eviction sees the
-                                     message; one issued after is unmatched. The
-                                     retransmit record's window base includes
-                                     every segment placed before the eviction.
-Insert against lookup                A header is never unmatched for a message
-                                     whose request header has left. A header for
-                                     a key inserted after the header was issued
-                                     is unmatched.
-Two descriptors to one destination   Consecutive message IDs in acceptance order.
-Seed apply during traffic            Intake closes and both pipelines drain. The
-                                     apply takes effect only with no message open,
-                                     and is otherwise refused with no change.
-Apply with unchanged seeds           Takes effect at once, traffic continues.
-Core reset alone                     Section 4.6; the register side is unaffected,
-                                     and a counter read during the reset returns
-                                     zero with ZERO_READ set.
-Register reset alone                 Section 4.6; traffic and counters continue.
-Register write during an apply       Waits for the apply's answer, then completes.
-==================================== ===========================================
+====================================== ==================================================
+Case                                   Outcome
+====================================== ==================================================
+Both planes on one message             Served in issue order, and each header sees all
+                                       earlier ones. The first header for a segment is
+                                       placed and a later one is a duplicate. The order
+                                       of the placement descriptors shows which plane
+                                       went first.
+Duplicate of a placed segment          Duplicate (1), or old duplicate (2) once the
+                                       window has slid past it.
+Completion against a late response     A header issued after the completing header is
+                                       unmatched, even if the slot has been filled again
+                                       by another message.
+Completion against its last placement  The completion record is offered on ``sch_cpl``
+                                       only after the placement descriptor with ``done``
+                                       = 1 of the same message has been transferred on
+                                       ``dma_plc``.
+Eviction against an in-flight header   A header issued before the eviction sees the
+                                       message, and one issued after is unmatched. The
+                                       retransmit record's window base counts every
+                                       segment placed before the eviction.
+Insert against lookup                  A header is never unmatched for a message whose
+                                       request header has left. A header issued before
+                                       its key was inserted is unmatched.
+Two descriptors to one destination     Consecutive message IDs in acceptance order.
+Seed apply during traffic              Intake closes and both pipelines drain. The apply
+                                       takes effect only with no message open, and is
+                                       otherwise refused with no change.
+Apply with unchanged seeds             Takes effect at once while traffic continues.
+Register write during an apply         Waits for the apply's answer, then completes.
+Core reset alone                       As section 4.6. The register side is unaffected,
+                                       and a counter read during the reset returns zero
+                                       with ZERO_READ set.
+Register reset alone                   As section 4.6. Traffic and counters continue.
+====================================== ==================================================
 
 7. Timing at the ports
 ======================
@@ -522,12 +528,13 @@ buffer select, and every output leaves a register through the reset gate.
 The port budgets are given in the table below, counted from the mean clock
 arrival at the registers.
 
-============= =========== ======================================
-Ports         Clock       Outside delay, input and output
-============= =========== ======================================
-pln0_, pln1_  core_clk    500 ps
-dma_          core_clk    560 ps
-sch_          core_clk    690 ps
-reg_          cfg_clk     4 ns
-scan_         both        30% of the period, in shift mode
-============= =========== ======================================
+================== =========== ==========================================
+Ports              Clock       Outside delay, input and output
+================== =========== ==========================================
+``pln0_*, pln1_*`` core_clk    500 ps
+``dma_*``          core_clk    560 ps
+``sch_*``          core_clk    690 ps
+``reg_*``          cfg_clk     4 ns
+``scan_*``         core_clk    30% of the period, in both modes
+every port         both        30% of the 10 ns period, in shift mode
+================== =========== ==========================================

@@ -1,0 +1,241 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ===========================================================================
+
+=========================================
+Lungfish-RDT Read Tracker: Design Review
+=========================================
+
+1. Review
+=========
+
+The architecture plan of the read tracker was reviewed once, before design
+work began. The reviewers had no part in writing the plan and worked from the
+requirements and the plan alone. They took concrete cases through it step by
+step, recomputed its budgets, and reported only faults that they could show
+with a failing case. The plan was then fixed, and the Specification is the
+fixed plan.
+
+The findings fall into three groups. DR-01 to DR-04 concern ordinary
+operation, DR-05 to DR-13 concern limits, errors and mode changes, and DR-14
+to DR-20 concern budgets. A row stays open until the run that covers it has
+been made and passes. Later work that changes the architecture is reviewed in
+the same way.
+
+2. Findings
+===========
+
+The findings are given in the table below. Runs set in code type, such as
+``aging``, are testbench runs (Specification, section 13.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - Header G completes message M1 at way 1, index 37, and clears its valid
+       bit in S5 while late duplicate H has already read the old entry in S0.
+       M2 is inserted into the slot one cycle later, so H sees a set valid
+       bit in S2, is placed into M1's released buffer and sets a bit in M2's
+       window.
+     - Serious
+     - Valid bits are sampled with the read in S0 and must be set in both S0
+       and S2 (Specification, section 3.2).
+     - ``slot_reuse`` run, pipeline model
+     - Open, fixed in the plan, covered once run
+   * - DR-02
+     - The stash and the candidates in ways 0, 1 and 3 are full and way 2 is
+       free, but the header in S4 hit way 2. The old rule kept inserts out of
+       that way and lowered ``sch_rd_ready`` with a slot free.
+     - Serious
+     - The insert always gets its way. A window-base write that loses its
+       way waits in a two-entry base-write buffer, forwarded to S4, and only
+       a full buffer holds response issue (Specification, sections 3.1 and
+       3.2).
+     - ``collisions`` run with this occupancy, pipeline model
+     - Open, fixed in the plan, covered once run
+   * - DR-03
+     - The retransmit record of an eviction needed a window read, and the
+       frame had no phase for it.
+     - Minor
+     - The record carries the window base as the restart point
+       (Specification, section 4).
+     - ``aging`` run, which checks the fields of each retransmit record
+     - Open, fixed in the plan, covered once run
+   * - DR-04
+     - Counted from handshake to handshake the latency is 7 or 8 cycles, and
+       a placement FIFO without a bypass gives 9.
+     - Minor
+     - Latency is counted from the accepting edge to the transferring edge,
+       and S5 loads the output register directly when the FIFO is empty
+       (Specification, section 3.2).
+     - ``latency`` run, ``placement_latency_cycles``
+     - Open, fixed in the plan, covered once run
+   * - DR-05
+     - With a timeout of 15 epochs, an eviction deferred at the only visit
+       that reads age 15 is next seen at age 0, and five epochs of retransmit
+       back-pressure do the same. The entry outlives the message ID reuse
+       time, and a second live entry with the same key can be inserted.
+     - Serious
+     - The epoch advances only after a full scan pass. An eviction waits at
+       most four frames before response issue holds for it, and a full
+       retransmit FIFO stops the scan and closes intake (Specification,
+       sections 4 and 6.3). The timeout acts as 14 epochs at most
+       (Interface, section 5.1).
+     - ``aging`` run with retransmit back-pressure across several epochs and
+       with evictions blocked by headers in flight, pipeline model
+     - Open, fixed in the plan, covered once run
+   * - DR-06
+     - An eviction freed the valid bit at once, but its row clear waited for
+       a free phase B in its window. A message inserted into the slot read
+       the old bitmap and completed with segments never placed.
+     - Serious
+     - An eviction clears the valid bit and the window row, and enqueues its
+       record, in one phase B cycle (Specification, section 4).
+     - ``slot_reuse`` run, evicting in a window kept busy by the other plane
+       and reinserting into the slot
+     - Open, fixed in the plan, covered once run
+   * - DR-07
+     - With ``sch_req_ready`` low for 100 cycles, about 50 descriptors took
+       message IDs and entries whose request headers could not be sent.
+     - Serious
+     - Intake issue holds while the request FIFO lacks room for all
+       descriptor in flight, and evictions wait for retransmit room
+       (Specification, sections 3.3 and 4).
+     - ``backpressure`` run, with each ready held low in turn
+     - Open, fixed in the plan, covered once run
+   * - DR-08
+     - A placement register held by back-pressure behind a closed gate kept
+       ``dma_plc_valid`` high through a core reset, and gated valid bits
+       survived it. At the first edge of a reset, readies driven from
+       flip-flops still accepted a transfer.
+     - Serious
+     - The synchronized reset forces every clock gate open, and every ready
+       and valid is ANDed with the inverted synchronized reset
+       (Specification, section 2.2).
+     - ``core_reset`` run with output back-pressure, four-state reset
+       simulation
+     - Open, fixed in the plan, covered once run
+   * - DR-09
+     - After a core reset, the fourth new read to a destination reused
+       message ID 3 while a late response for the old message 3 was still in
+       the fabric. That response was placed into the new buffer, and the
+       real segment was discarded.
+     - Serious
+     - Intake stays closed for the programmed response lifetime after a core
+       reset while plane headers are discarded, and the DMA payload queues
+       and the receive pipeline reset with ``core_rst_n`` (Specification,
+       section 5.3, Integration Notes, section 1.2).
+     - ``core_reset`` run with late responses injected after the reset
+     - Open, fixed in the plan, covered once run
+   * - DR-10
+     - With a toggle crossing, a core reset after an even number of applies
+       left the core's last toggle equal to the register side's, so no
+       configuration arrived. After an odd number, a configuration reset
+       created a false transfer of default values.
+     - Serious
+     - A four-phase level request and acknowledge with both sides resetting
+       to idle, and a configuration reset reloads the register file from the
+       core's live values (Specification, sections 5.2 and 5.3).
+     - ``core_reset`` and ``cfg_reset`` runs, each after even and odd numbers
+       of applies, with read-back
+     - Open, fixed in the plan, covered once run
+   * - DR-11
+     - A descriptor was hashed with the old seeds in I2 while the core saw an
+       empty table and applied new seeds, so its entry could not be found.
+       As first written, each apply carried the seeds and was refused under
+       traffic.
+     - Serious
+     - A seed change closes intake, drains both pipelines and then tests for
+       an empty table and stash. An apply with unchanged seeds takes effect
+       at once (Specification, section 5.1).
+     - ``registers`` run with applies during traffic
+     - Open, fixed in the plan, covered once run
+   * - DR-12
+     - A segment offset beyond the message length had no discard reason.
+     - Minor
+     - The reason ``beyond_length`` (Interface, section 3.4).
+     - ``reorder`` run
+     - Open, fixed in the plan, covered once run
+   * - DR-13
+     - At low occupancy with inserts at the full rate, an insert search in
+       fixed order puts each new message in the first way, which then has no
+       free phase B for its aging scan.
+     - Minor
+     - The insert search starts at a rotating way, and a scan read that has
+       waited 64 frames takes one frame of response issue hold
+       (Specification, sections 3.3 and 4).
+     - ``aging`` run at low occupancy with inserts at the full rate
+     - Open, fixed in the plan, covered once run
+   * - DR-14
+     - The S4 result had to reach 32 stash entries spread over the match
+       region, up to 150 um away across the window pair. That takes about
+       935 ps against about 920 ps available with skew.
+     - Serious
+     - The stash bitmaps and bases sit in the update channel with the update
+       logic, the keys and fields stay with the compare, and forwarding
+       matches are registered in S3 (Specification, sections 3.2 and 7.2).
+     - Placed timing at the slow corner of the first netlist after global
+       placement, then sign-off slack
+     - Open, fixed in the plan, covered once run
+   * - DR-15
+     - Macro hold needs 63 ps at the fast corner, and a clock lead set at the
+       slow corner shrinks there. About 900 macro inputs are driven straight
+       from registers, and the ``HB`` delay cells are off the cell list.
+     - Serious
+     - A macro clock lead of about 40 ps, and about two ``BUFx2`` per macro
+       input budgeted in the cell estimate (Specification, sections 8.2 and
+       12).
+     - Sign-off hold slack at the fast corner, skew script with macros
+       included
+     - Open, fixed in the plan, covered once run
+   * - DR-16
+     - In idle each way was free in each phase B, so a full-rate aging scan
+       loaded about 330 flip-flops a frame. That is about 14% of full-load
+       power before the clock trunk, nearly the whole idle budget.
+     - Serious
+     - Each way reads one slot per programmed scan interval (Specification,
+       section 4).
+     - Idle power script, from the ``idle`` and ``workload`` runs
+     - Open, fixed in the plan, covered once run
+   * - DR-17
+     - About 11,000 flip-flops at 0.29 um2 or more left too little area for
+       the other cells in an outline of 150 x 225 um.
+     - Minor
+     - The outline is sized from the first synthesis, estimated at about
+       155 x 232 um (Specification, section 7.1).
+     - Utilization script on the first netlist
+     - Open, fixed in the plan, covered once run
+   * - DR-18
+     - The channel beside the context table was 6 um, too narrow for taps in
+       every row.
+     - Minor
+     - Every channel beside a macro is at least 14 um wide (Specification,
+       section 7.2).
+     - Floorplan rule script, sign-off placement check of the taps
+     - Open, fixed in the plan, covered once run
+   * - DR-19
+     - The key was taken as 27 bits, although destination and message ID
+       make 31, and the stash entry cost was set below its real size of
+       about 500 cells.
+     - Minor
+     - 31-bit compares throughout, and the estimates derived again
+       (Specification, sections 6.2, 10 and 12).
+     - Sign-off size check on the first synthesis
+     - Open, fixed in the plan, covered once run
+   * - DR-20
+     - The scheduler outputs were said to have 78 ps left once the insertion
+       delay was counted.
+     - Not a fault
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, so the insertion delay cancels and about 430 ps
+       remain (Specification, section 11).
+     - Sign-off port budgets and the check of clock arrival at the port
+       registers
+     - Open, no change needed, confirmed once run

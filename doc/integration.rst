@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration of the block
+.. ===========================================================================
+
+=============================================
+Lungfish-RDT Read Tracker: Integration Notes
+=============================================
+
+The read tracker ``rdt_tracker`` is delivered as one hard block. Its west
+edge faces the receive pipeline, which delivers response headers on two
+planes. Its east edge faces the DMA write engine, which takes placement
+descriptors. Its north edge faces the transmit scheduler, which sends read
+descriptors and takes request headers, completions and retransmit requests.
+The register port and scan are on the south edge.
+
+1. Clocks and Resets
+====================
+
+1.1 Clocks
+----------
+
+``core_clk`` (800 MHz) enters at the middle of the west edge. ``cfg_clk``
+(100 MHz) enters on the south edge and needs no phase relation to
+``core_clk``. The crossings between the two are inside the block, and the
+block's SDC bounds their paths.
+
+The block's clock tree has an insertion delay of up to 350 ps (Specification,
+section 8.1). Chip clock tree synthesis should take the insertion delay given
+by the Liberty model as the latency of the ``core_clk`` pin, so that the
+block's port registers are clocked together with the registers at the far end
+of each port. In shift mode both clocks run at 10 ns.
+
+1.2 Resets
+----------
+
+Each reset may be asserted and released at any time, asynchronously to its
+clock. The block synchronizes the release on that clock (Interface,
+section 4.6), and its clock must run for the release to take effect.
+
+The DMA engine's payload queues and the receive pipeline must be reset
+whenever ``core_rst_n`` is asserted, by the same reset or by one that covers
+it (Design Review, DR-09). A core reset drops the messages and descriptors
+held inside the tracker, and restarts the ``seq`` counts at 0. A payload held
+outside for a header that the tracker had already accepted would then never
+get its descriptor, and the DMA engine's plane order would be off by that
+payload from then on. A late response still in the fabric is handled inside
+the block, which keeps intake closed for a quiet period after the reset and
+leaves such headers unmatched.
+
+The scheduler gets no completion or retransmit record for a read that was
+open at a core reset. It sees ``sch_rd_ready`` low while the block clears its
+memories and through the quiet period, which lasts up to about 2.46 ms at the
+largest register settings (Specification, section 6.3). A configuration reset
+alone does not disturb traffic.
+
+2. Data Ports
+=============
+
+Each data port is a valid/ready port on ``core_clk`` (Interface,
+section 2.2). Each input is captured in a register inside the block, and each
+output leaves a register through the reset gate alone. The budgets of
+Interface, section 7, are therefore the chip's share of each path, with one
+register and one wire on the block's side. They count from the mean clock
+arrival at the block's port registers, which sit near their pins and are
+clocked within 30 ps of that mean.
+
+The budgets assume that ``BUFx2_ASAP7_75t_R`` drives each input and that each
+output sees 4 fF. A port with a weaker driver or a larger load must be timed
+again with the Liberty model. The plane ports have the smallest budget because
+the receive pipeline abuts the west edge, and the scheduler ports the largest
+because they cross the die. The time that each budget leaves inside the block
+is derived in the Specification, section 11.
+
+3. Placement Descriptors
+========================
+
+Every accepted response header yields exactly one placement descriptor on
+``dma_plc``, in the order in which the tracker issued the headers (Interface,
+sections 3.4 and 4.2). The DMA engine places the payload of a descriptor with
+reason 0, and must release the payload of a descriptor with any other reason.
+
+Headers of one plane keep their arrival order. The DMA engine can therefore
+hold one payload queue per plane and take the head of the queue that the
+``plane`` field names, which releases the payloads in plane order. The
+``seq`` field counts the earlier descriptors of the same plane, modulo 8,
+since the last core reset. The DMA engine can compare it with its own count
+of that plane's payloads to detect a lost or extra descriptor.
+
+4. Register Port
+================
+
+The register port is a four-phase request and acknowledge on ``cfg_clk`` with
+a single-cycle ``reg_ack`` (Interface, section 2.3). The requester must lower
+``reg_req`` in the cycle after it sees ``reg_ack``, and must therefore be
+clocked by ``cfg_clk`` itself. Each access is answered, also while the core
+domain is in reset, so the requester needs no time-out. Configuration takes
+effect in the core only through an apply (Interface, section 5.3).
+
+5. Scan
+=======
+
+The block has eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The outputs are driven low in the RTL and carry the chains in the
+scan-inserted netlist. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 10 ns. ``test_mode`` opens all clock gates and lets
+``core_rst_n`` and ``cfg_rst_n`` drive the internal resets directly
+(Specification, section 2.3). In functional operation both test inputs must
+be held at 0.
+
+The chains hold about 11,000 flip-flops, about 1,400 each, so one load takes
+about 14 us at 10 ns. The reset synchronizers are not on the chains, because
+ASAP7 has no scan flip-flop with an asynchronous reset. The chain lengths are
+fixed at scan insertion.
+
+6. Floorplan and Power
+======================
+
+The outline is a portrait rectangle of width to height 2:3, first estimated at
+155 x 232 um, and is fixed at RTL freeze (Specification, section 7.1). The
+pins sit on the edges that face their neighbors, with the plane ports and
+``core_clk`` on the west, the DMA port on the east, the scheduler ports on the
+north, and the register port, ``cfg_clk`` and scan on the south. West and
+east pins are on M6, and north and south pins on M5 (Specification,
+section 7.3).
+
+Signals inside the block use M1 to M7. Power is a mesh on M8 and M9, fed at
+M9 points from bumps on a 50 um pitch for each rail, and the chip must provide
+those bumps over the block. Routing over the block is limited to what the
+abstract LEF leaves free on M8 and M9.
+
+The block holds its static drop to 3% of the supply per rail, counted from
+ideal sources at its M9 feed points (Specification, section 7.4). The drop of
+the package and the chip grid up to those points adds to it. The chip's
+IR-drop limit per rail must therefore be shared between the levels, with the
+block's 3% as one part. The block's figures rest on assumed macro powers and
+are estimates.
+
+7. Hand-off Views
+=================
+
+The views handed to chip integration are given in the table below. The
+Makefile builds them from the routed database.
+
+====================== =====================================================
+View                   Content
+====================== =====================================================
+GDS                    Routed layout of the block, fill included
+Scan-inserted netlist  Netlist after scan insertion, with the eight chains
+Final netlist          Routed netlist with clock tree, fill, taps and repair
+                       buffers
+SDC                    One file for each mode, ``constraints/func.sdc`` and
+                       ``constraints/shift.sdc``
+Abstract LEF           Outline, pins with their layers, obstructions and the
+                       M8 and M9 power pins
+Liberty model          Timing of the ports at the slow and fast corners
+SPEF                   Parasitics of the final layout, for flat timing
+Cell-list script       ``scripts/cell_list.tcl``, which derives the dont-use
+                       list from the installed ASAP7 Liberty
+Cell-list audit        Check of the final routed netlist against the list,
+                       fill, taps and repair buffers included
+====================== =====================================================
+
+No view has been built yet.

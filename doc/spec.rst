@@ -1,0 +1,810 @@
+.. ===========================================================================
+.. spec.rst : design, pipelines, floorplan, clocking and budgets
+.. ===========================================================================
+
+=========================================
+Lungfish-RDT Read Tracker: Specification
+=========================================
+
+1. Design
+=========
+
+The read tracker ``rdt_tracker`` keeps the open reads of the NIC's
+reliable-datagram transport. It takes read descriptors from the transmit
+scheduler, gives each one a message ID from the context of its destination,
+sends a request header and files the message in a hashed message table.
+Responses arrive on two fabric planes in any order and are matched by
+destination and message ID. Each response sets its bit in a 128-segment
+delivery window and leaves as a placement descriptor for the DMA write
+engine. Completions, and retransmit requests for messages that time out, go
+back to the scheduler.
+
+What is seen at the ports and registers is given in the Interface document.
+This specification gives the implementation behind it.
+
+The block is built flat, as one level, in ASAP7 with the restricted cell list
+of section 9. It is planned at about 50,000 placed instances and nine SRAM
+macros. A flat run of this size is expected to reach GDS in under two hours
+on eight cores, so a partition would add budgets and abstracts without
+shortening the loop.
+
+Each unit is one module in its own file. The modules are listed in the table
+below.
+
+================ ===========================================================
+Module           Function
+================ ===========================================================
+rdt_tracker      Top level and reset gating of the port handshakes
+rdt_rsp_match    Plane input buffers, round-robin issue, hashing, stash
+                 search, tag compare and way merge
+rdt_window       Window read, one-cycle update with forwarding, write-back,
+                 base-write buffer, completion detect
+rdt_stash        Stash entries with search, allocate, update and free
+rdt_msg_table    Way wrappers, valid flip-flops, access frame, insert way
+                 choice
+rdt_intake       Descriptor intake, context read-modify-write, message ID,
+                 request header
+rdt_place        Placement, completion, request and retransmit FIFOs and
+                 output registers
+rdt_aging        Epoch counter, paced scan of each way, eviction,
+                 retransmit records
+rdt_regs         Register file, counters, configuration and counter
+                 crossings
+rdt_init         Clearing of the context table and windows after a core
+                 reset
+rdt_ram_ctx      Wrapper of the context SRAM
+rdt_ram_way      Wrapper of one way SRAM
+rdt_ram_win      Wrapper of one window SRAM
+rdt_clock_gate   Wrapper of the integrated clock gate
+rdt_reset_sync   Reset synchronizer
+rdt_sync         Two-stage level synchronizer
+================ ===========================================================
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The core clock ``core_clk`` (1.25 ns) runs the datapath, the memories and
+aging. The register clock ``cfg_clk`` (10 ns) runs the register file and is
+asynchronous to ``core_clk``. Signals pass between the two only through the
+crossings of section 5.2.
+
+2.2 Resets
+----------
+
+Each clock has its own reset, asserted asynchronously and released through a
+reset synchronizer (``rdt_reset_sync``) on that clock. The synchronizers
+are the only flip-flops with an asynchronous reset. All other registers have
+a synchronous reset or none, because ASAP7 has no scan flip-flop with an
+asynchronous reset.
+
+The synchronized reset forces every clock gate open, so that gated registers
+see their reset. Each ready and valid output is the AND of its register and
+the inverted synchronized reset. No port can therefore offer or accept a
+transfer from the first edge of a reset, even when its register sits behind a
+closed gate or holds a stalled transfer. What a reset of one domain alone
+does is given in section 5.3.
+
+2.3 Modes
+---------
+
+Two modes are timed. The test inputs and clock periods of each are given in
+the table below.
+
+====== ======= ========= ========= =========
+Mode   scan_en test_mode core_clk  cfg_clk
+====== ======= ========= ========= =========
+func   0       0         1.25 ns   10 ns
+shift  1       1         10 ns     10 ns
+====== ======= ========= ========= =========
+
+``test_mode`` opens all clock gates through their test enable. It
+also lets the reset ports drive the synchronized resets directly, past the
+synchronizer stages, so that a tester controls all registers. The scan
+chains are described in the Integration Notes, section 5.
+
+3. Access Frame and Pipelines
+=============================
+
+3.1 Access frame
+----------------
+
+The core runs a two-cycle frame from a free-running phase bit. Phase A
+carries the macro reads of the response and intake paths, and phase B carries
+the writes. Each single-port macro thus gets two accesses per frame, which is
+what one header and one read every two cycles need. The use of each macro is
+given in the table below, with phase B in priority order.
+
+======== ==================================== ===================================
+Macros   Phase A                              Phase B, in priority order
+======== ==================================== ===================================
+Ways     Lookup read of all four ways. An     Insert write. Window-base writes,
+         aging read that has waited 64        from S5 or from the base-write
+         frames, in a held frame.             buffer, in ways the insert leaves
+                                              free. Aging reads in the remaining
+                                              ways.
+Windows  Read of the hit way                  Write-back of the hit way. An
+                                              eviction clear in another window.
+                                              Initialization.
+Context  Intake read. Initialization.         Intake write. Initialization.
+======== ==================================== ===================================
+
+An insert always gets its way. A window-base write from S5 that finds its way
+taken waits in a two-entry base-write buffer and is written in the next phase
+B where its way is free. S4 reads the buffer as a forwarding source.
+
+After a core reset ``rdt_init`` clears the context table in both phases, one
+row per cycle, while intake is closed, and clears the window rows in phase B.
+The time this takes is given in Interface, section 4.6.
+
+3.2 Response pipeline
+---------------------
+
+One header issues every two cycles, in phase A. When both planes hold a
+header, the plane that did not issue last goes next. The stages are given in
+the table below.
+
+===== ===== ===============================================================
+Stage Phase Work
+===== ===== ===============================================================
+S0    A     Issue. Four hashes of the key with the way seeds (Interface,
+            section 4.3), way addresses to the macros, candidate valid
+            bits sampled, stash key search registered as one-hot.
+S1    B     Way read data registered. Stash entry selected and registered.
+S2    A     Four tag compares, each requiring its valid bit set both in S0
+            and now. Merge with the stash hit. Read of the hit way's
+            window.
+S3    B     Window data registered. Forwarding matches computed and
+            registered.
+S4    A     Window update with range and length checks, bit set, duplicate
+            check, filled prefix, slide by 8-segment steps and completion.
+            Stash bitmap and base written for a stash hit.
+S5    B     Window write-back, with zeros on completion. Window-base write
+            on a slide. Valid clear on completion. Placement and completion
+            records.
+===== ===== ===============================================================
+
+Only one phase B cycle lies between S0 and S2, and a free and a refill of a
+slot take two. A slot that is freed and filled again around a header's read
+is therefore seen free in S0 or in S2, and never matches that header.
+
+The window read in S2 is stale only by the header two cycles ahead, whose
+write-back comes one cycle later. The window base, read with the entry in S0,
+is stale by the last two updates and by the base-write buffer. S3 compares
+the hit with all of these and registers the matches. S4 takes the base from
+the newest match and the bitmap from the last update where it matches. A hit
+on an entry that an earlier update completed or evicted is treated as
+unmatched.
+
+S4 judges each segment by the rules and reason codes of Interface,
+section 3.4, and each reason has its counter.
+
+Response issue holds in the cases below:
+
+* the placement or completion FIFO lacks room for all headers in flight;
+* the base-write buffer is full;
+* for one frame, when an aging read has waited 64 frames (section 4);
+* while an eviction has waited more than four frames (section 4);
+* while a seed apply waits for the pipelines to drain (section 5.1).
+
+S5 loads the placement output register directly when the placement FIFO is
+empty. Latency is counted from the edge that accepts a header into its plane
+buffer to the edge that transfers its descriptor. The edges are counted in the
+table below for a header that waits behind no other, with ``dma_plc_ready``
+high.
+
+=========================== ================= =================
+Event                       Accepting edge    Accepting edge
+                            ends phase B      ends phase A
+=========================== ================= =================
+End of S0                   1                 2
+End of S5, output loaded    6                 7
+Descriptor transferred      7                 8
+=========================== ================= =================
+
+The latency is 7 or 8 cycles, within the limit of Interface, section 4.2. A
+placement FIFO without the direct load would add one cycle and exceed it.
+
+3.3 Intake pipeline
+-------------------
+
+One descriptor issues every two cycles, in phase A. The stages are given in
+the table below.
+
+===== ===== ===============================================================
+Stage Phase Work
+===== ===== ===============================================================
+I0    A     Issue from the input buffer. Context read address to the
+            macro.
+I1    B     Context read data registered.
+I2    A     Message ID and spray state taken from the read data, or from
+            the context write register when the previous descriptor had
+            the same destination, and advanced. Four hashes of the new
+            key. Candidate valid bits and free stash entries sampled. Way
+            chosen from the rotating start way. Context write register
+            loaded.
+I3    B     Context write. Way or stash write, valid bit set. Start way
+            advanced. Request header enqueued.
+===== ===== ===============================================================
+
+The write of one descriptor's context lands one cycle after the next
+descriptor's read, and the descriptor after that reads it from the macro. The
+context write register thus covers the one update that a read can miss, and
+descriptors to one destination accepted back to back get consecutive message
+IDs.
+
+The insert takes the first free candidate way, searching from the start way,
+and otherwise the lowest free stash entry (Interface, section 4.1). The start
+way rotates so that inserts do not always take the same way, which would
+starve that way's aging scan of free phase B cycles. Intake waits only when
+all four candidates and the stash are full. The request header is enqueued in
+the cycle of the table or stash write, so no response can arrive before its
+entry can be matched. Intake issue also holds while the request FIFO lacks
+room for all descriptors in flight, and in the other cases of Interface,
+section 4.1.
+
+3.4 Decisions taken in the RTL
+------------------------------
+
+The choices that the RTL makes where this specification leaves one open are
+recorded here as the units are written.
+
+4. Aging
+========
+
+The epoch length, the timeout in epochs and the scan interval are registers
+(``EPOCH_LENGTH``, ``TIMEOUT`` and ``SCAN_INTERVAL`` in Interface,
+section 5.1). Each way has its own scan pointer, which reads one slot per scan
+interval in a phase B where its way is free. The stash is scanned alongside at
+the same pace. A scan read that has waited 64 frames for a free phase B holds
+response issue for one frame and reads in that frame's phase A. Inserts are
+not held for it.
+
+The epoch counter advances only when its timer has run out and all slots and
+stash entries have been visited since the last advance. The 4-bit age stamp
+therefore cannot wrap unseen. The scan is paced because a scan at the full
+rate in idle would load about 330 flip-flops in each frame, which is about 14%
+of full-load power before the clock trunk (section 8.3).
+
+An expired entry is evicted in one phase B cycle. In that cycle its valid bit
+and its window row are cleared, and a retransmit record is enqueued with the
+window base as the restart point (Interface, section 3.6). The cycle must find
+the entry's window free, no header in S1 to S5 holding the entry, and room in
+the retransmit FIFO. If the first two have not come within four frames,
+response issue holds until they do. While the retransmit FIFO is full, the
+scan stops on the entry and intake stays closed. An expired stash entry is
+evicted in the same way, with its bitmap cleared in its flip-flops.
+
+Section 6.3 derives the longest lifetime of an entry from these rules.
+
+5. Registers and Crossings
+==========================
+
+5.1 Register file and apply
+---------------------------
+
+The register file is in ``cfg_clk``. The map, the effective ranges of the
+aging registers and the apply rules are given in Interface, section 5.
+Configuration reaches the core only by an apply, which sends all
+configuration registers in one transfer.
+
+An apply that changes a hash seed closes intake and waits for both pipelines
+to drain, because a descriptor hashed with the old seeds and inserted after
+the change could not be found. The new values then take effect only if the
+table and stash are empty. Otherwise the apply is refused and flagged, and
+intake reopens. An apply that leaves the seeds unchanged takes effect at
+once.
+
+5.2 Crossings
+-------------
+
+The signals that pass between the clocks use the schemes in the table below.
+
+==================== ============ ===========================================
+Signals              Direction    Scheme
+==================== ============ ===========================================
+Configuration        cfg to core  Four-phase level request and acknowledge.
+                                  The data is a shadow copy held stable from
+                                  the request to the acknowledge.
+Counters and EPOCH   core to cfg  Request and acknowledge. The core loads a
+                                  snapshot register and holds it until the
+                                  acknowledge.
+Live configuration   core to cfg  Request and acknowledge, after a
+                                  configuration reset. The core holds its
+                                  live values until the acknowledge.
+Status bits          core to cfg  Two-stage level synchronizers. The core's
+                                  request for the configuration after its
+                                  reset travels the same way.
+Resets               port to each Reset synchronizers (section 2.2)
+==================== ============ ===========================================
+
+Both sides of the configuration handshake reset to the idle level, so a reset
+of either side cannot create a transfer. A register access always completes.
+While the core domain is in reset, a read of a core value completes with zero
+and a status flag (Interface, section 5.4).
+
+5.3 Reset of one domain
+-----------------------
+
+A core reset alone drops all open messages without records, clears the
+context table and windows through ``rdt_init``, and asks the register file for
+the configuration again. Intake then stays closed for the programmed response
+lifetime, while plane headers are accepted and leave as unmatched. A late
+response from before the reset therefore cannot match a reused message ID.
+The DMA engine's payload queues and the receive pipeline must reset with
+``core_rst_n`` (Integration Notes, section 1.2).
+
+A configuration reset alone leaves the core running with its configuration.
+The register file reloads the core's live values before it acknowledges an
+access. What each reset shows at the ports is given in Interface,
+section 4.6.
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+The nine macros are the platform's single-port SRAMs. Each has one address,
+one read or write per cycle, and read data one cycle after the address. Setup
+and hold are 50 ps in the macro's typical-only view, and all pins are on its
+left edge, on M4. Each macro is instantiated only inside its wrapper, which
+also holds the clock gate of its clock pin. The macros are given in the table
+below.
+
+================== ================= ============ ============= ==================
+Instances          Macro             Wrapper      Size (um)     Content
+================== ================= ============ ============= ==================
+u_ctx              fakeram7_2048x39  rdt_ram_ctx  20.33 x 166.6 Destination
+                                                                contexts
+u_way0 to u_way3   fakeram_256x64    rdt_ram_way  16.72 x 42.0  Message entries,
+                                                                one way each
+u_win0 to u_win3   fakeram_256x128   rdt_ram_win  16.72 x 84.0  Received bitmaps
+================== ================= ============ ============= ==================
+
+6.2 Layouts
+-----------
+
+A message entry is 64 bits, laid out as in the table below. The key is bits
+30:0, 31 bits, and each compare uses the whole key.
+
+===== ============= =============================================
+Bits  Field         Content
+===== ============= =============================================
+10:0  dest          Destination
+30:11 msg_id        Message ID
+42:31 buf_handle    Buffer handle
+52:43 seg_count_m1  Length in 256-byte segments, minus one
+59:53 window_base   Window base in 8-segment steps
+63:60 stamp         Epoch at insert
+===== ============= =============================================
+
+Row *i* of ``u_winN`` holds the received bitmap of the entry at way *N*,
+index *i*. Bit *j* stands for segment 8 x ``window_base`` + *j*. The row of a
+free slot is all zero, because a completion writes zeros back, an eviction
+clears its row and ``rdt_init`` clears all rows after a core reset.
+
+A context row is 39 bits, laid out as in the table below.
+
+===== ============= =============================================
+Bits  Field         Content
+===== ============= =============================================
+19:0  next_msg_id   Message ID of the next read to the destination
+38:20 spray         Path-spray state
+===== ============= =============================================
+
+The valid bits of the 1,024 table slots are flip-flops, and a free slot is
+found without a macro read. Each stash entry holds the key and fields of a
+message entry, a 128-bit bitmap and a valid bit, 193 flip-flops in all.
+
+6.3 Message ID reuse and entry lifetime
+---------------------------------------
+
+One destination served at the full rate of one read every two cycles uses up
+the 2^20 message IDs in 2^21 cycles, which is 2.62 ms at 1.25 ns. An entry
+must leave the table within that time, so that no two live entries can share
+a key. The bound is derived in the table below from the register limits of
+Interface, section 5.1. Each scan read comes at most 64 frames after its
+scan interval (section 4), so a pass of 256 slots takes at most
+256 x (127 + 64) frames.
+
+============================================== ===========================
+Quantity                                       Worst case (cycles)
+============================================== ===========================
+Epoch timer, largest ``EPOCH_LENGTH``          131,071
+Scan pass, 256 x (127 + 64) frames x 2 cycles  97,792
+Epoch, the larger of the two                   131,071
+Lifetime, ``TIMEOUT`` + 1 = 15 epochs          1,966,065 (2.46 ms)
+Message ID reuse, 2^20 x 2 cycles              2,097,152 (2.62 ms)
+Margin                                         131,087 (164 us, 6%)
+============================================== ===========================
+
+The extra epoch covers the stamp, which is taken at any point of an epoch. If
+each slot of a pass also waited four frames for its eviction, the pass would
+take 99,840 cycles, still below the epoch timer. While the retransmit FIFO is
+full the scan stands, but intake is closed, so no message ID is given out
+during the wait. The margin is thus about one epoch at the longest setting.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a portrait rectangle with width to height of 2:3. It is sized
+from the first synthesis for a starting utilization of 53%, counting macros,
+and is fixed at RTL freeze. The first estimate is about 155 x 232 um, which
+divides as in the table below.
+
+========================================== ==================
+Item                                       Area (um2)
+========================================== ==================
+Outline, 155 x 232 um                      35,960
+Context table                              3,387
+Four ways                                  2,809
+Four windows                               5,618
+Macros in all                              11,814 (33%)
+Standard cells at 53% utilization          about 7,250
+========================================== ==================
+
+About 11,000 flip-flops take about 4,000 um2 as ``SDFHx1`` scan flip-flops
+(0.36 um2 each). That leaves about 3,250 um2, or about six placement sites
+each, for the other 36,000 or so instances. Away from the macros the standard
+cells then fill about 30% of the free area. The first synthesis replaces these
+figures with counted areas.
+
+7.2 Placement
+-------------
+
+The floorplan follows the data flow. Responses enter on the west, are matched
+west of the middle, update their windows east of it and leave to the DMA
+engine on the east. Descriptors come from the north, where the intake and the
+context table sit. The macro placement is given in the table below.
+
+================ =========== ================================ ==========================
+Macros           Orientation Place                            Pins face
+================ =========== ================================ ==========================
+u_way0 to u_way3 MY          One abutting column on the west  East, the hash and compare
+                             edge, about 168 um tall          logic
+u_win0, u_win1   MY          Abutting pair on the south edge, East, the update channel
+                             east of the match region
+u_win2, u_win3   R0          Abutting pair on the south edge, West, the update channel
+                             about 40 um east of the first
+                             pair
+u_ctx            R0          East edge, flush with the north  West, a channel of at least
+                             edge                             14 um and the north band
+================ =========== ================================ ==========================
+
+The way column and each window pair are 168 um tall, which leaves about 64 um
+for the north band of intake, request, completion and retransmit FIFOs. Across
+the width, the three macro columns and the context table take 70.5 um, the
+update channel about 40 um and the channel west of the context table at least
+14 um. About 30 um then remain for the match region between the way column
+and the first window pair.
+
+The stash is split by function. Its keys and entry fields sit with the compare
+logic in the match region. Its bitmaps and bases sit in the update channel
+with the update logic and the shared write-data bus, so that the S4 loop stays
+local. The placement output logic sits in the south-east corner under the
+context table, where the DMA pins are. The register block sits at the south
+end of the match region, near its pins.
+
+Macros abut each other or the core edge. Every channel beside a macro is at
+least 14 um wide, so that each row in it gets taps.
+
+7.3 Pins
+--------
+
+The pins of each edge are given in the table below.
+
+====== ============================================= ===== =====
+Edge   Ports                                         Pins  Layer
+====== ============================================= ===== =====
+West   ``pln1_hdr_*`` to the north, ``core_clk`` and 198   M6
+       ``core_rst_n`` at the middle, ``pln0_hdr_*``
+       to the south
+East   ``dma_plc_*``, toward the south               98    M6
+North  ``sch_rd_*``, ``sch_req_*``, ``sch_cpl_*``,   360   M5
+       ``sch_rtx_*``
+South  ``reg_*``, ``cfg_clk``, ``cfg_rst_n``,        95    M5
+       ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+====== ============================================= ===== =====
+
+Pins on M5 and M6 can pass over the macros, which block M1 to M4. The north
+edge is the most crowded, with 360 pins on about 3,200 M5 tracks.
+
+7.4 Power grid and IR drop
+--------------------------
+
+Signals route on M1 to M7. Power uses the M1 and M2 rails, M5 straps over the
+macros to reach their M4 pins, and a mesh on M8 and M9. The mesh is fed at M9
+points on an assumed bump pitch of 50 um for each rail.
+
+The static drop must stay within 3% of the supply on each rail. The analysis
+assumes the macro powers in the table below, and its drop figures are
+therefore estimates.
+
+================ ======= ============== ==========
+Macro            Count   Each (mW)      Total (mW)
+================ ======= ============== ==========
+fakeram_256x64   4       1.5            6.0
+fakeram_256x128  4       2.5            10.0
+fakeram7_2048x39 1       3.0            3.0
+================ ======= ============== ==========
+
+8. Clock Tree and Power
+=======================
+
+8.1 Clock tree
+--------------
+
+The ``core_clk`` root is at the middle of the west edge. Clock gates sit at
+two levels, one gate per unit at the top of the tree and group gates below
+it, so that an idle unit stops its whole subtree. Each macro clock pin has
+a gate in its wrapper, enabled for its access.
+
+Insertion delay is capped at 350 ps and skew at 80 ps, both counted over all
+register clock pins, macros included. Two stacked gates take about 100 ps of
+the cap, which leaves about 250 ps for the trunk and the leaf buffers. Port
+registers sit near their pins, and their clock arrives within 30 ps of the
+mean register arrival.
+
+8.2 Macro clocks and hold
+-------------------------
+
+Macro clock pins arrive about 40 ps before the mean register arrival. Since
+skew counts the macros, the other registers must then arrive no more than
+40 ps after the mean.
+
+Hold at a macro input needs 63 ps at the fast corner, which is the 50 ps hold
+of the typical-only view with a 10% derate, plus 8 ps of hold uncertainty.
+This figure is an estimate. The clock lead covers part of it, but a lead set
+at the slow corner shrinks at the fast one. The rest is budgeted as about two
+``BUFx2`` per macro input, because the ``HB`` delay cells are off the cell
+list (section 9).
+
+8.3 Clock gating and idle power
+-------------------------------
+
+At least 90% of flip-flops must sit behind a clock gate. With both planes
+quiet and only the paced aging scan running, standard-cell power must stay
+within 15% of its value at full load. The idle run and the workload run of the
+testbench give the activity for the two figures.
+
+9. Cell List
+============
+
+``scripts/cell_list.tcl`` derives the dont-use list from the installed ASAP7
+Liberty, and judges the cells found only in the LEF (taps, fillers, decaps) by
+the same rules. It removes the cells below:
+
+* fractional drives, which are any drive with a ``p`` in it, such as
+  ``xp33``, ``xp5`` or ``x1p5``;
+* the AOI, OAI, AO and OA 333, 332, 331 and 33 families;
+* SLVT cells below x2 drive.
+
+Nothing is added or recharacterized. ``FILLERxp5`` and the ``HB`` hold cells
+are off the list as a result. The smallest filler left, ``FILLER``, is two
+sites wide and the decap cells are an even number of sites. Detailed
+placement must therefore leave no one-site gap. An odd gap wider than one
+site can be closed only with a three-site cell, ``TAPCELL_WITH_FILLER``,
+which the filler list needs as well.
+
+SLVT may make up at most 32% of instances. The audit of the final routed
+netlist, fill, taps and repair buffers included, must find no instance off
+the list.
+
+10. Timing Budget
+=================
+
+The slow corner is SS, 0.63 V, 100 C with 5% derates. The logic time left in
+one ``core_clk`` cycle is derived in the table below, with the scan flip-flop
+``SDFHx1`` read from the SS Liberty at a typical slew and load.
+
+=========================================== ==========
+Item                                        ps
+=========================================== ==========
+Period                                      1,250
+Setup uncertainty                           -40
+Flip-flop clock to output                   about -110
+Flip-flop setup                             about -50
+Left before derate                          about 1,050
+Left after the 5% derate                    about 1,000
+=========================================== ==========
+
+A path into a macro input has the macro setup of 55 ps (50 ps with the 10%
+derate) in place of the flip-flop setup, and loses the 40 ps clock lead, which
+leaves about 950 ps. Between registers far apart, the 80 ps skew cap lowers
+the 1,000 ps to about 920 ps.
+
+The SRAM views are typical only, and their arcs take a 10% derate. Their
+clock to output of 218 ps then becomes about 240 ps. Macro outputs are
+registered before use. These SRAM figures are estimates.
+
+The four critical paths are given in the table below, with their margin to the
+1,000 ps. Their delays are estimates until placed timing of the first
+netlist.
+
+======================= ================================== ======== ========
+Path                    Logic                              Estimate Margin
+                                                           (ps)     (ps)
+======================= ================================== ======== ========
+Stash search (S0)       Key fanout, 31-bit compare,        500      500
+                        one-hot register
+Compare and merge (S2)  Four 31-bit compares, five-way     600      400
+                        merge, window enable
+Window update (S4)      Registered forwarding select,      750      250
+                        range check, set, prefix, 128-bit
+                        shift, local stash write
+Insert choice (I2)      Hash, four valid reads, rotating   600      400
+                        way choice
+======================= ================================== ======== ========
+
+The window update has the least margin. Its result must reach the stash
+bitmaps, which is why they sit in the update channel (section 7.2). Spread
+over the match region they would be up to 150 um away, and the path would
+need about 935 ps.
+
+11. Port Budgets
+================
+
+Inputs are captured in a register and outputs leave one. Each port budget of
+Interface, section 7, therefore covers one wire and one register. The
+budgets count from the mean clock arrival at the port registers, so the
+insertion delay cancels. Inside the block, each path keeps the period less
+the outside budget, the 40 ps setup uncertainty and the 30 ps arrival spread
+of the port registers. The time left is given in the table below.
+
+========================== ========= ===========================
+Ports                      Period    Left inside the block (ps)
+========================== ========= ===========================
+``pln0_*``, ``pln1_*``     1.25 ns   680
+``dma_*``                  1.25 ns   620
+``sch_*``                  1.25 ns   490
+``reg_*``                  10 ns     5,930
+========================== ========= ===========================
+
+The scheduler ports are the tightest. After a 5% allowance for derates they
+keep about 430 ps for clock to output or setup, and wire. Counting the
+insertion delay in as well would leave only 78 ps, which is the case that the
+design review found not to be a fault (Design Review, DR-20). The driver and
+load assumed at the ports are given in the Integration Notes, section 2.
+
+12. Sizing
+==========
+
+``STASH_DEPTH`` is the sizing parameter. It is planned at 32, and any value
+from 16 to 48 is accepted. It is set once, after the first synthesis, to the
+value whose placed instance count comes nearest 50,000. The estimates at
+depth 32 are given in the table below.
+
+================================= ==========
+Unit                              Cells
+================================= ==========
+rdt_rsp_match                     6,000
+rdt_window                        5,500
+rdt_stash                         16,000
+rdt_msg_table                     5,000
+rdt_intake                        2,500
+rdt_place                         3,000
+rdt_aging                         1,000
+rdt_regs                          2,500
+rdt_init                          300
+Wrappers                          500
+Clock tree, repair and hold       5,000
+Total                             about 47,000
+================================= ==========
+
+A stash entry costs about 500 cells, and the accepted range spans about 39,000
+to 55,000 instances. The hold buffers are about 1,800 of the 5,000, two for
+each of the 900 macro inputs (74 per way, 138 per window and 52 on the context
+table). About 11,000 flip-flops are expected.
+
+13. Verification
+================
+
+13.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the Interface document by someone other than the RTL's author. Its runs are
+given in the table below.
+
+============= ===============================================================
+Run           Content
+============= ===============================================================
+workload      Sustained traffic on both planes and intake. Prints
+              ``FIGURE rsp_cycles_per_header`` and
+              ``FIGURE rd_cycles_per_read``, each over a sustained window,
+              and gives the activity for power.
+latency       Uncontended headers. Prints
+              ``FIGURE placement_latency_cycles``, the largest latency seen.
+reorder       Reordered segments, duplicates, old duplicates, segments out of
+              window and beyond length.
+collisions    Hash collisions into the stash, a full stash and intake
+              back-pressure, including the case of a free candidate in the
+              way that the header in S4 hit.
+aging         Timeouts and eviction races, evictions blocked by headers in
+              flight, retransmit back-pressure across several epochs, and a
+              low occupancy with inserts at the full rate. The fields of each
+              retransmit record are checked.
+slot_reuse    Completion or eviction, reinsertion into the same slot and a
+              late duplicate in flight, including an eviction in a window
+              kept busy by the other plane.
+backpressure  Each output ready held low in turn.
+core_reset    Core reset alone in mid-traffic, with output back-pressure,
+              late responses after the reset, and an access in the first
+              cycle after it. Even and odd numbers of applies before it.
+cfg_reset     Configuration reset alone in mid-traffic, with an access in the
+              first cycle after it. Even and odd numbers of applies before
+              it, with read-back.
+registers     The register map, counters and applies during traffic.
+idle          Both planes quiet, only the aging scan running. Gives the
+              activity for idle power.
+============= ===============================================================
+
+The figure limits are those of Interface, sections 4.1 and 4.2.
+
+13.2 Reference model
+--------------------
+
+A transaction-level reference model is written from this specification before
+the RTL. The testbench checks each output record against it, allowing the
+order freedoms of Interface, section 6.
+
+13.3 Protocol models
+--------------------
+
+Two small Murphi models are checked before the response-path RTL is written.
+The first models the message protocol, in which a message that a state does
+not expect is an error. The second models the S0 to S5 pipeline cycle by
+cycle, with its tables, forwarding, base-write buffer and evictions, and with
+only the stalls and bypasses stated here. Both run at the smallest size at
+which requests collide, and check ownership, data, order and deadlock.
+
+``make model`` runs them outside CI with Rumur, and compiles the generated C
+with ``-O2 -mcx16``. Idle fields are undefined so that the state count stays
+small. A model that runs past five minutes is cut down, and what it leaves out
+is stated in section 13.4. Each counterexample becomes a testbench case.
+
+13.4 Model checking results
+---------------------------
+
+The results of both models, with their counterexamples and reductions, are
+entered here from the model runs.
+
+13.5 Sign-off and project scripts
+---------------------------------
+
+The block is signed off by the ``signoff`` command with
+``signoff/rdt_tracker.toml``. It checks the testbench on RTL and netlists,
+coverage, mutants, equivalence, clock-domain crossings, timing in both modes
+at the slow and fast corners, port budgets, electrical limits, layout, the
+power grid and static drop, DRC and LVS. CI runs its lock, design and bench
+checks and the flow through global placement, with ``signoff run --early`` on
+the placed database.
+
+Project scripts measure what the command does not. They are listed
+in the table below with the section that gives each limit.
+
+=============================== =========================================
+Script check                    Limit
+=============================== =========================================
+Utilization                     Section 7.1
+Floorplan rules                 Sections 7.2 and 7.3, for keep-outs, pin
+                                sides, macro orientation, routing layers
+                                and chains
+Skew and insertion delay        Section 8.1
+Share of gated flip-flops       Section 8.3
+Idle power against workload     Section 8.3
+SLVT share                      Section 9
+Cell-list audit                 Section 9
+Shift simulation                Each chain shifts through (Integration
+                                Notes, section 5)
+Four-state reset simulation     No control output unknown after reset
+=============================== =========================================
+
+This specification holds no run results. They are kept in the run records.
