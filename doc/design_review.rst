@@ -18,7 +18,8 @@ fixed plan.
 
 The findings fall into three groups. DR-01 to DR-04 concern ordinary
 operation, DR-05 to DR-13 concern limits, errors and mode changes, and DR-14
-to DR-20 concern budgets. A row stays open until the run that covers it has
+to DR-20 concern budgets. DR-21 was found while the RTL was written and
+changes the plan, so it was taken through the same review. A row stays open until the run that covers it has
 been made and passes. Later work that changes the architecture is reviewed in
 the same way.
 
@@ -239,3 +240,15 @@ The findings are given in the table below. Runs set in code type, such as
      - Sign-off port budgets and the check of clock arrival at the port
        registers
      - Open, no change needed, confirmed once run
+   * - DR-21
+     - Found while the window unit was written. Three headers in a row
+       slide windows of messages in way 2 while three inserts in a row take
+       way 2. With the insert always winning phase B, the two-entry
+       base-write buffer fills and the third base write is lost, so a
+       later header judges its segment against a stale base.
+     - Serious
+     - When the buffer is full its writes go ahead of the insert, which
+       waits one frame. Intake is held one frame at most with a free
+       candidate slot, so DR-02 still holds (Specification, section 3.4).
+     - ``collisions`` and ``reorder``; the pipeline model
+     - Open, fixed in the RTL, covered once run

@@ -276,7 +276,8 @@ head of the buffer is held only in the cases below:
   (section 4.5).
 
 ``sch_rd_ready`` is low while the core domain is in reset, while it clears
-its memories after a reset, and through its quiet period (section 4.6). A held descriptor blocks the ones behind it. The
+its memories after a reset, through its quiet period (section 4.6), and
+while the retransmit FIFO is full with an expired message waiting. A held descriptor blocks the ones behind it. The
 sustained rate is one descriptor every two cycles.
 
 4.2 Responses
@@ -441,7 +442,7 @@ Bit            Access  Meaning
 ============== ======= =====================================================
 CORE_RESET     RO      The core domain is in reset or clearing its memories
 APPLY_BUSY     RO      An apply is in progress; equal to CONTROL.APPLY
-APPLY_REFUSED  W1C     The last apply that changed a seed was refused
+APPLY_REFUSED  W1C     An apply was refused since the bit was last cleared
 QUIET          RO      Intake is closed for the quiet period after a reset
 ZERO_READ      W1C     A counter read completed with zero because the core
                        domain was in reset

@@ -248,8 +248,106 @@ section 4.1.
 3.4 Decisions taken in the RTL
 ------------------------------
 
-The choices that the RTL makes where this specification leaves one open are
-recorded here as the units are written.
+The RTL settles the points below, which the plan and the interface leave
+open. Each is part of this specification.
+
+The first table covers the response path and the base-write buffer.
+
+==================== ==========================================================
+Point                Decision
+==================== ==========================================================
+Base-write buffer    When the buffer is full, its writes go ahead of an insert
+full                 and the insert waits one frame. The plan let the insert
+                     win always, which loses a base write when three inserts
+                     in a row take the way of three sliding headers. Intake is
+                     held one frame at most, so review finding DR-02 still
+                     holds. Review finding DR-21 records the change.
+Buffer entries       At most one entry per slot, and a newer write replaces
+                     the older. A completed slot's entry is dropped at once,
+                     and an evicted slot's one frame later.
+Forwarding           The newest base and bitmap are chosen in S3. Priority is
+                     the last update, then the one before, then the buffer as
+                     sampled in S1, then the macro read.
+S2 valid recheck     A way hit needs the slot valid in S0 and not freed during
+                     S1. A stash hit rereads the stash valid bit.
+Round robin          Plane 0 goes first after a core reset.
+Issue hold           Response issue also holds during a seed apply, so the
+                     drain always ends.
+Completion release   A completion record waits in a four-entry queue in the
+                     window unit until its placement descriptor with done set
+                     has left on ``dma_plc``. Issue holds on that queue's room.
+==================== ==========================================================
+
+The second table covers intake, aging, initialization and clocking.
+
+==================== ==========================================================
+Point                Decision
+==================== ==========================================================
+Intake holds         A seed apply holds only the head descriptor. A full
+                     retransmit FIFO with an expired message waiting holds the
+                     head and lowers ``sch_rd_ready``.
+Intake rate          With the stash full, intake runs at one read every four
+                     cycles, because the next context read overlaps a waiting
+                     descriptor only while a stash entry is free.
+Stamp                The stamp is the epoch in intake stage I2.
+Counters             READS, RESERVED_BITS and RESPONSES count one cycle after
+                     the transfer, COMPLETIONS at S5. OPEN_MESSAGES lags by one
+                     cycle.
+Initialization       The windows are cleared in any free cycle (256 cycles),
+                     the context table in 2,048 cycles.
+Scan pacing          A pace tick arms only idle scanners. A scan that has
+                     waited 63 frames holds issue, and every waiting way reads
+                     in that frame's phase A.
+Eviction choice      The lowest expired scanner wins, ways before the stash.
+                     It is chosen in phase A and registered.
+Eviction blocking    A header in S1 blocks an eviction if its index in that way
+                     matches, and a header in S2 to S5 if it holds the slot.
+                     Only these and a busy window count toward the four-frame
+                     limit.
+Retransmit base      Taken from the base-write buffer, else from base writes
+                     seen since the scan read, else from the read.
+Stash eviction       Clears the valid bit only. An insert into the stash clears
+                     that entry's bitmap.
+Epoch length         An epoch lasts at least ``EPOCH_LENGTH + 1`` cycles.
+Clock gates          Eight unit gates at the top of the tree. The register
+                     file runs on the free clock because its synchronizers
+                     must run. Macro enables are held off during reset.
+==================== ==========================================================
+
+The register file settles the points below.
+
+==================== ==========================================================
+Point                Decision
+==================== ==========================================================
+Writes during a      A write to a configuration register waits while any
+transfer             configuration transfer to a running core is in flight,
+                     including the automatic one after a core reset.
+Apply during an      An apply written while an automatic transfer is in flight
+automatic transfer   is answered by that transfer, which carries the same
+                     values.
+Apply during a core  Answered by the transfer that the core asks for after its
+reset                reset. That transfer carries the register values at its
+                     start and is always accepted, because the first
+                     configuration after a core reset skips the seed check.
+Reload               If the core is in reset, or has not yet received a
+                     configuration, when the register side reloads, the
+                     defaults stand and are sent to the core. The reload
+                     returns the values as written.
+APPLY_REFUSED        Set by a refusal and held until written with 1 or until
+                     a register reset. An accepted apply leaves it unchanged.
+Cancel               Writing CONTROL with bit 0 clear has no effect.
+ZERO_READ            A counter read completes with zero and sets ZERO_READ
+                     while the core is in reset, when the reset is asserted
+                     during the read, and for a few cycles after it ends.
+                     While the core clears its memories, counters are read
+                     normally.
+Access across a      A request still high when a register reset ends is taken
+register reset       as a new access once the reload has finished.
+Defaults             Until the first configuration arrives after a core reset,
+                     the core acts on the register defaults.
+Seed apply test      Open messages are tested only after the pipelines have
+                     been drained for four consecutive cycles.
+==================== ==========================================================
 
 4. Aging
 ========
