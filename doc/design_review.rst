@@ -19,7 +19,7 @@ fixed plan.
 The findings fall into three groups. DR-01 to DR-04 concern ordinary
 operation, DR-05 to DR-13 concern limits, errors and mode changes, and DR-14
 to DR-20 concern budgets. DR-21 was found while the RTL was written and
-changes the plan, so it was taken through the same review. A row stays open until the run that covers it has
+changes the plan. Its independent review has not been run yet. A row stays open until the run that covers it has
 been made and passes. Later work that changes the architecture is reviewed in
 the same way.
 
