@@ -48,15 +48,31 @@
   "bench": {
     "top": "rdt_tb",
     "files": [
+      "tb/rdt_model.sv",
+      "tb/rdt_bench_if.sv",
+      "tb/rdt_bench.sv",
       "tb/rdt_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reorder",
+      "+test=collisions",
+      "+test=aging",
+      "+test=slot_reuse",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=register_map",
+      "+test=idle"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/rdt_model.sv",
   "macros": [
     "fakeram7_2048x39",
     "fakeram_256x64",

@@ -257,8 +257,8 @@ descriptor to destination ``d``:
 Descriptors to one destination take consecutive message IDs in acceptance
 order, including descriptors accepted back to back.
 
-The tracker holds 1,024 messages in four hash ways of 256 slots, and 32 more
-in an overflow stash (``STASH_DEPTH`` = 32). Each key has one candidate slot
+The tracker holds 1,024 messages in four hash ways of 256 slots, and 18 more
+in an overflow stash (``STASH_DEPTH`` = 18). Each key has one candidate slot
 in each way, at the index given in section 4.3. An insert searches the
 four candidate slots starting at a start way, takes the first free one, and
 otherwise takes the lowest free stash entry. The start way is 0 after a core
@@ -266,8 +266,9 @@ reset and advances by one, modulo 4, after every insert. A message stays in
 its slot or stash entry until it completes or is evicted.
 
 Accepted descriptors wait in a two-entry input buffer, and
-``sch_rd_ready`` is high whenever that buffer has room. The descriptor at the
-head of the buffer is held only in the cases below:
+``sch_rd_ready`` is high whenever that buffer has room. A descriptor leaves
+the buffer for the intake pipeline, where it is held only in the cases below,
+so up to two more descriptors are accepted behind a held one:
 
 * the four candidate slots of its key and every stash entry are full;
 * the request FIFO lacks room for every descriptor in flight;

@@ -4,7 +4,7 @@
 module rdt_aging
   import rdt_pkg::*;
 #(
-  parameter int STASH_DEPTH = 32
+  parameter int STASH_DEPTH = 18
 ) (
   input  logic                   clk,
   input  logic                   unit_clk,

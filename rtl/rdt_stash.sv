@@ -4,7 +4,7 @@
 module rdt_stash
   import rdt_pkg::*;
 #(
-  parameter int STASH_DEPTH = 32
+  parameter int STASH_DEPTH = 18
 ) (
   input  logic                   clk,
   input  logic                   rst,

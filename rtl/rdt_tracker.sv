@@ -4,7 +4,7 @@
 module rdt_tracker
   import rdt_pkg::*;
 #(
-  parameter int STASH_DEPTH = 32
+  parameter int STASH_DEPTH = 18
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

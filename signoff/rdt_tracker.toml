@@ -38,3 +38,11 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Power: the steady window of the sustained workload
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

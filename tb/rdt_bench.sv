@@ -1,0 +1,2625 @@
+// ============================================================================
+// rdt_bench.sv : stimulus, port checks and runs of the testbench
+// ============================================================================
+
+package rdt_bench_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rdt_model_pkg::*;
+
+  // ==========================================================================
+  // Stimulus objects
+  // ==========================================================================
+
+  localparam int HOLD_LIMIT = 64;
+
+  class rd_item;
+    read_desc_t desc;
+    longint     not_before;
+    longint     accept_cycle;
+    longint     epoch_low;
+    bit         accepted;
+    bit         requested;
+    longint     request_cycle;
+    bit         feed_pool;
+    rdt_message msg;
+  endclass
+
+  class hdr_item;
+    response_hdr_t hdr;
+    bit            plane;
+    longint        not_before;
+    longint        accept_cycle;
+    longint        epoch_low;
+    bit            accepted;
+    bit            judged;
+    longint        judge_cycle;
+    placement_t    result;
+    rdt_message    msg;
+  endclass
+
+  class seg_ref;
+    bit [10:0] dest;
+    bit [19:0] msg_id;
+    int        seg;
+  endclass
+
+  class stream_state;
+    rdt_message msg;
+    int         order [$];
+    int         position;
+    int         sent [$];
+  endclass
+
+  // ==========================================================================
+  // Bench
+  // ==========================================================================
+
+  class rdt_bench;
+    // ==========================================================================
+    // Bench state
+    // ==========================================================================
+
+    virtual rdt_bench_if vif;
+
+    bit [7:0] unused_addresses [];
+
+    real         core_period;
+    real         cfg_period;
+    string       test_name;
+    int          seed;
+    longint      cycle_limit;
+
+    rdt_model    model;
+    rdt_random   rng;
+    int          bench_errors;
+
+    longint      cycle;
+    longint      cfg_cycle;
+    bit          checks_on;
+    bit          trace;
+
+    // core reset
+    bit          core_reset_request;
+    bit          core_release_request;
+    longint      core_release_cycle;
+    bit          core_reset_seen;
+    bit          intake_opened;
+    longint      intake_open_low;
+    longint      intake_open_high;
+    longint      intake_open_cycle;
+
+    // register reset
+    longint      cfg_release_cycle;
+    bit          reg_lock;
+    bit          reg_ack_last;
+    int          reg_limit;
+
+    // sources and queues
+    rd_item      rd_queue [$];
+    rd_item      rd_flight [$];
+    hdr_item     plane_queue [2][$];
+    hdr_item     plane_flight [2][$];
+    int          dest_pending [int];
+
+    int          rd_source;
+    int          rd_profile;
+    int          rd_rate;
+    int          plane_source;
+    int          plane_rate;
+    bit          pool_feed;
+    int          duplicate_pct;
+    int          unmatched_pct;
+    seg_ref      pool [$];
+    seg_ref      late_pool [$];
+    seg_ref      recent [$];
+    int          recent_dest [$];
+
+    int          plc_ready_pct;
+    int          req_ready_pct;
+    int          cpl_ready_pct;
+    int          rtx_ready_pct;
+
+    bit          rd_flow_check;
+    bit          plane_flow_check;
+    longint      last_request_cycle;
+    longint      last_placement_cycle;
+    longint      last_rtx_block;
+    longint      last_req_block;
+    longint      last_plc_block;
+    longint      last_apply;
+    longint      last_table_full;
+    bit          apply_active;
+
+    // port counts since the last core reset
+    longint      rd_accepted;
+    longint      hdr_accepted;
+    longint      plane_accepted [2];
+    longint      requests_seen;
+    longint      placements_seen;
+    longint      completions_seen;
+    longint      retransmits_seen;
+    longint      reserved_accepted;
+    longint      reserved_requested;
+    longint      done_seen;
+
+    // previous sample, for the hold rules
+    bit          prev_plc_valid;
+    bit          prev_plc_xfer;
+    logic [95:0] prev_plc_desc;
+    bit          prev_req_valid;
+    bit          prev_req_xfer;
+    logic [95:0] prev_req_hdr;
+    bit          prev_cpl_valid;
+    bit          prev_cpl_xfer;
+    logic [63:0] prev_cpl_data;
+    bit          prev_rtx_valid;
+    bit          prev_rtx_xfer;
+    logic [63:0] prev_rtx_data;
+
+    // measurement
+    bit          measure_on;
+    longint      window_start;
+    longint      window_end;
+    longint      hdr_first_edge;
+    longint      hdr_last_edge;
+    longint      hdr_window_count;
+    longint      rd_first_edge;
+    longint      rd_last_edge;
+    longint      rd_window_count;
+    int          latency_max;
+    bit          latency_on;
+
+    config_t     reg_file;
+    bit          apply_control_written;
+    bit          epoch_poll_on;
+    bit          epoch_poll_busy;
+
+    // ==========================================================================
+    // Reporting
+    // ==========================================================================
+
+    function void bench_error(string text);
+      bench_errors++;
+      if (bench_errors <= 40)
+        $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    function int total_errors();
+      return bench_errors + model.errors;
+    endfunction
+
+    // Stop a run whose stimulus cannot go on
+    task abort_run(string text);
+      bench_error(text);
+      $display("FIGURE cycles %0d", cycle);
+      finish_bench();
+    endtask
+
+    task finish_bench();
+      if (total_errors() == 0)
+        $display("BENCH PASS");
+      else begin
+        $display("BENCH FAIL: test %s, %0d errors", test_name, total_errors());
+      end
+      $finish;
+    endtask
+
+    // ==========================================================================
+    // Clocks and watchdog
+    // ==========================================================================
+
+    task watchdog();
+      while (cycle_limit == 0)
+        #(core_period * 100.0);
+      while (cycle < cycle_limit && total_errors() < 40)
+        #(core_period * 1000.0);
+      if (cycle >= cycle_limit)
+        bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      finish_bench();
+    endtask
+
+    // ==========================================================================
+    // Core-side driver
+    // ==========================================================================
+
+    function bit [47:0] random48();
+      bit [63:0] value = rng.next();
+      return value[47:0];
+    endfunction
+
+    function bit [54:0] random_meta();
+      bit [63:0] value = rng.next();
+      return value[54:0];
+    endfunction
+
+    function int pick_length(int profile);
+      int roll = rng.range(0, 999);
+      case (profile)
+        0: begin
+          if (roll < 920)
+            return 1;
+          if (roll < 990)
+            return rng.range(2, 4);
+          return rng.range(9, 24);
+        end
+        1:
+          return 1;
+        default:
+          return rng.range(2, 12);
+      endcase
+    endfunction
+
+    function int pick_dest();
+      if (recent_dest.size() > 0 && rng.chance(10))
+        return recent_dest[rng.range(0, recent_dest.size() - 1)];
+      return rng.range(0, 2047);
+    endfunction
+
+    function rd_item make_read(int dest, int length, bit feed);
+      rd_item item = new();
+      item.desc.dest         = 11'(dest);
+      item.desc.buf_handle   = 12'(rng.range(0, 4095));
+      item.desc.seg_count_m1 = 10'(length - 1);
+      item.desc.remote_addr  = random48();
+      item.desc.reserved     = '0;
+      item.not_before        = 0;
+      item.feed_pool         = feed;
+      return item;
+    endfunction
+
+    function void queue_read(rd_item item);
+      int dest = int'(item.desc.dest);
+      dest_pending[dest] = dest_pending.exists(dest) ? dest_pending[dest] + 1 : 1;
+      rd_queue.push_back(item);
+    endfunction
+
+    function hdr_item make_header(bit plane, bit [10:0] dest, bit [19:0] msg_id, int seg);
+      hdr_item item = new();
+      item.plane          = plane;
+      item.hdr.dest       = dest;
+      item.hdr.msg_id     = msg_id;
+      item.hdr.seg_offset = 10'(seg);
+      item.hdr.meta       = random_meta();
+      item.not_before     = 0;
+      return item;
+    endfunction
+
+    function hdr_item queue_header(bit plane, bit [10:0] dest, bit [19:0] msg_id, int seg,
+                                             longint not_before);
+      hdr_item item = make_header(plane, dest, msg_id, seg);
+      item.not_before = not_before;
+      plane_queue[plane].push_back(item);
+      return item;
+    endfunction
+
+    function void generate_read();
+      rd_item item;
+      int     dest = pick_dest();
+      item = make_read(dest, pick_length(rd_profile), 1'b1);
+      if (rng.range(0, 299) == 0)
+        item.desc.reserved = 47'(rng.range(1, 1000)) << rng.range(0, 30);
+      recent_dest.push_back(dest);
+      if (recent_dest.size() > 16)
+        void'(recent_dest.pop_front());
+      queue_read(item);
+    endfunction
+
+    function void generate_header(bit plane);
+      seg_ref  ref_seg;
+      hdr_item item;
+      int      index;
+      int      roll = rng.range(0, 99);
+      if (plane_source == 2) begin
+        if (late_pool.size() == 0)
+          return;
+        ref_seg = late_pool[rng.range(0, late_pool.size() - 1)];
+        void'(queue_header(plane, ref_seg.dest, ref_seg.msg_id, ref_seg.seg, 0));
+        return;
+      end
+      if (roll < unmatched_pct) begin
+        void'(queue_header(plane, 11'(rng.range(0, 2047)), 20'hF0000 | 20'(rng.range(0, 65535)),
+                           rng.range(0, 3), 0));
+        return;
+      end
+      if (roll < unmatched_pct + duplicate_pct && recent.size() > 0) begin
+        ref_seg = recent[rng.range(0, recent.size() - 1)];
+        void'(queue_header(plane, ref_seg.dest, ref_seg.msg_id, ref_seg.seg, 0));
+        return;
+      end
+      if (pool.size() == 0)
+        return;
+      index      = rng.range(0, pool.size() - 1);
+      ref_seg    = pool[index];
+      pool[index] = pool[pool.size() - 1];
+      void'(pool.pop_back());
+      void'(queue_header(plane, ref_seg.dest, ref_seg.msg_id, ref_seg.seg, 0));
+      recent.push_back(ref_seg);
+      if (recent.size() > 64)
+        void'(recent.pop_front());
+    endfunction
+
+    function void feed_pool(rdt_message msg);
+      for (int s = 0; s <= int'(msg.seg_count_m1); s++) begin
+        seg_ref entry = new();
+        entry.dest   = msg.dest;
+        entry.msg_id = msg.msg_id;
+        entry.seg    = s;
+        pool.push_back(entry);
+      end
+    endfunction
+
+    task drive_core();
+      if (core_reset_request) begin
+        core_reset_request = 0;
+        vif.core_rst_n     = 1'b0;
+        core_reset_seen    = 1;
+        apply_core_reset();
+      end
+      if (core_release_request) begin
+        core_release_request = 0;
+        vif.core_rst_n       = 1'b1;
+        core_release_cycle   = cycle;
+        intake_opened        = 0;
+        last_request_cycle   = cycle;
+        last_placement_cycle = cycle;
+        // The configuration may arrive as late as a few hundred cycles after
+        // the clear, and the quiet period counts from its arrival
+        intake_open_low      = cycle + 2 + max_long(CLEAR_CYCLES, quiet_shortest(reg_file)) - 1;
+        intake_open_high     = cycle + 2 + CLEAR_CYCLES + CONFIG_ARRIVAL + quiet_longest(reg_file);
+        model.start_after_reset(reg_file, cycle + 2);
+      end
+
+      if (rd_source == 1 && rd_queue.size() == 0 && rng.chance(rd_rate))
+        generate_read();
+      if (rd_queue.size() > 0 && rd_queue[0].not_before <= cycle + 1) begin
+        vif.sch_rd_valid = 1'b1;
+        vif.sch_rd_desc  = rd_queue[0].desc;
+      end
+      else begin
+        vif.sch_rd_valid = 1'b0;
+        vif.sch_rd_desc  = '0;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        if (plane_source != 0 && plane_queue[p].size() == 0 && rng.chance(plane_rate))
+          generate_header(p[0]);
+      end
+      if (plane_queue[0].size() > 0 && plane_queue[0][0].not_before <= cycle + 1) begin
+        vif.pln0_hdr_valid = 1'b1;
+        vif.pln0_hdr_data  = plane_queue[0][0].hdr;
+      end
+      else begin
+        vif.pln0_hdr_valid = 1'b0;
+        vif.pln0_hdr_data  = '0;
+      end
+      if (plane_queue[1].size() > 0 && plane_queue[1][0].not_before <= cycle + 1) begin
+        vif.pln1_hdr_valid = 1'b1;
+        vif.pln1_hdr_data  = plane_queue[1][0].hdr;
+      end
+      else begin
+        vif.pln1_hdr_valid = 1'b0;
+        vif.pln1_hdr_data  = '0;
+      end
+
+      vif.dma_plc_ready = rng.chance(plc_ready_pct);
+      vif.sch_req_ready = rng.chance(req_ready_pct);
+      vif.sch_cpl_ready = rng.chance(cpl_ready_pct);
+      vif.sch_rtx_ready = rng.chance(rtx_ready_pct);
+    endtask
+
+    function longint max_long(longint a, longint b);
+      return (a > b) ? a : b;
+    endfunction
+
+    function void apply_core_reset();
+      model.core_reset(cycle);
+      rd_flight.delete();
+      plane_flight[0].delete();
+      plane_flight[1].delete();
+      dest_pending.delete();
+      foreach (rd_queue[i])
+        dest_pending[int'(rd_queue[i].desc.dest)] = dest_pending.exists(int'(rd_queue[i].desc.dest)) ?
+                                                    dest_pending[int'(rd_queue[i].desc.dest)] + 1 : 1;
+      rd_accepted        = 0;
+      hdr_accepted       = 0;
+      plane_accepted[0]  = 0;
+      plane_accepted[1]  = 0;
+      requests_seen      = 0;
+      placements_seen    = 0;
+      completions_seen   = 0;
+      retransmits_seen   = 0;
+      reserved_accepted  = 0;
+      reserved_requested = 0;
+      done_seen          = 0;
+      intake_opened      = 0;
+    endfunction
+
+    // ==========================================================================
+    // Core-side monitor
+    // ==========================================================================
+
+    function bit core_quiet_required(longint edge_index);
+      return !vif.core_rst_n || (core_reset_seen && edge_index <= core_release_cycle + 2);
+    endfunction
+
+    task sample_core();
+      longint        edge_index = cycle + 1;
+      bit            quiet;
+      bit            plc_xfer;
+      bit            req_xfer;
+      bit            cpl_xfer;
+      bit            rtx_xfer;
+      bit            rd_xfer;
+      bit            hdr_xfer [2];
+      bit            ready [2];
+      hdr_item       item;
+      rd_item        desc_item;
+      placement_t    plc;
+      bit [30:0]     key;
+
+      model.now = edge_index;
+      quiet     = core_quiet_required(edge_index);
+      ready[0]  = vif.pln0_hdr_ready;
+      ready[1]  = vif.pln1_hdr_ready;
+
+      if (checks_on && quiet && (vif.pln0_hdr_ready || vif.pln1_hdr_ready || vif.dma_plc_valid || vif.sch_rd_ready ||
+                                 vif.sch_req_valid || vif.sch_cpl_valid || vif.sch_rtx_valid))
+        bench_error($sformatf("core port active in reset: ready pln0=%0d pln1=%0d rd=%0d, valid plc=%0d req=%0d cpl=%0d rtx=%0d",
+                              vif.pln0_hdr_ready, vif.pln1_hdr_ready, vif.sch_rd_ready, vif.dma_plc_valid, vif.sch_req_valid,
+                              vif.sch_cpl_valid, vif.sch_rtx_valid));
+
+      // hold rules
+      if (checks_on && vif.core_rst_n && !quiet) begin
+        if (prev_plc_valid && !prev_plc_xfer && (!vif.dma_plc_valid || vif.dma_plc_desc != prev_plc_desc))
+          bench_error("dma_plc_valid or its descriptor changed before the transfer");
+        if (prev_req_valid && !prev_req_xfer && (!vif.sch_req_valid || vif.sch_req_hdr != prev_req_hdr))
+          bench_error("sch_req_valid or its header changed before the transfer");
+        if (prev_cpl_valid && !prev_cpl_xfer && (!vif.sch_cpl_valid || vif.sch_cpl_data != prev_cpl_data))
+          bench_error("sch_cpl_valid or its record changed before the transfer");
+        if (prev_rtx_valid && !prev_rtx_xfer && (!vif.sch_rtx_valid || vif.sch_rtx_data != prev_rtx_data))
+          bench_error("sch_rtx_valid or its record changed before the transfer");
+      end
+
+      plc_xfer    = checks_on && vif.dma_plc_valid && vif.dma_plc_ready;
+      req_xfer    = checks_on && vif.sch_req_valid && vif.sch_req_ready;
+      cpl_xfer    = checks_on && vif.sch_cpl_valid && vif.sch_cpl_ready;
+      rtx_xfer    = checks_on && vif.sch_rtx_valid && vif.sch_rtx_ready;
+      rd_xfer     = checks_on && vif.sch_rd_valid && vif.sch_rd_ready;
+      hdr_xfer[0] = checks_on && vif.pln0_hdr_valid && vif.pln0_hdr_ready;
+      hdr_xfer[1] = checks_on && vif.pln1_hdr_valid && vif.pln1_hdr_ready;
+
+      // placement descriptors, in issue order
+      if (plc_xfer) begin
+        plc = vif.dma_plc_desc;
+        placements_seen++;
+        if (plane_flight[plc.plane].size() == 0)
+          bench_error($sformatf("placement descriptor with no header waiting on plane %0d: %s", plc.plane,
+                                show_placement(plc)));
+        else begin
+          item = plane_flight[plc.plane].pop_front();
+          if (trace)
+            $display("TRACE %0d plc %s", edge_index, show_placement(plc));
+          model.judge(plc.plane, item.hdr, item.accept_cycle, item.epoch_low, item.msg, plc);
+          item.judged      = 1;
+          item.judge_cycle = edge_index;
+          item.result      = plc;
+          if (plc.done)
+            done_seen++;
+          if (latency_on && edge_index - item.accept_cycle > latency_max)
+            latency_max = int'(edge_index - item.accept_cycle);
+        end
+        last_placement_cycle = edge_index;
+      end
+
+      if (cpl_xfer) begin
+        completions_seen++;
+        if (trace)
+          $display("TRACE %0d cpl %016h", edge_index, vif.sch_cpl_data);
+        model.completion(vif.sch_cpl_data, edge_index);
+      end
+
+      if (rtx_xfer) begin
+        retransmits_seen++;
+        if (trace)
+          $display("TRACE %0d rtx %016h", edge_index, vif.sch_rtx_data);
+        model.retransmit(vif.sch_rtx_data, edge_index);
+      end
+
+      if (req_xfer) begin
+        requests_seen++;
+        if (rd_flight.size() == 0)
+          bench_error($sformatf("request header with no descriptor accepted: %s", show_request(vif.sch_req_hdr)));
+        else begin
+          desc_item = rd_flight.pop_front();
+          model.headers_in_flight = (plane_flight[0].size() + plane_flight[1].size()) > 0;
+          if (trace)
+            $display("TRACE %0d req %s", edge_index, show_request(vif.sch_req_hdr));
+          desc_item.msg           = model.request(desc_item.desc, desc_item.accept_cycle, desc_item.epoch_low,
+                                                  vif.sch_req_hdr);
+          desc_item.requested     = 1;
+          desc_item.request_cycle = edge_index;
+          if (desc_item.desc.reserved != 0)
+            reserved_requested++;
+          if (dest_pending.exists(int'(desc_item.desc.dest)))
+            dest_pending[int'(desc_item.desc.dest)]--;
+          if (pool_feed && desc_item.feed_pool)
+            feed_pool(desc_item.msg);
+        end
+        last_request_cycle = edge_index;
+      end
+
+      // inputs
+      if (rd_xfer) begin
+        desc_item = rd_queue.pop_front();
+        if (trace)
+          $display("TRACE %0d rd dest=%0d len_m1=%0d", edge_index, desc_item.desc.dest, desc_item.desc.seg_count_m1);
+        desc_item.accepted     = 1;
+        desc_item.accept_cycle = edge_index;
+        desc_item.epoch_low    = model.epoch.low;
+        rd_flight.push_back(desc_item);
+        rd_accepted++;
+        if (desc_item.desc.reserved != 0)
+          reserved_accepted++;
+        if (measure_on && edge_index >= window_start && edge_index <= window_end) begin
+          if (rd_first_edge < 0)
+            rd_first_edge = edge_index;
+          else
+            rd_window_count++;
+          rd_last_edge = edge_index;
+        end
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        if (hdr_xfer[p]) begin
+          item = plane_queue[p].pop_front();
+          if (trace)
+            $display("TRACE %0d hdr%0d dest=%0d msg_id=%0d seg=%0d", edge_index, p, item.hdr.dest, item.hdr.msg_id,
+                     item.hdr.seg_offset);
+          key  = {item.hdr.msg_id, item.hdr.dest};
+          item.accepted     = 1;
+          item.accept_cycle = edge_index;
+          item.epoch_low    = model.epoch.low;
+          item.msg          = model.live.exists(key) ? model.live[key] : null;
+          if (item.msg != null)
+            item.msg.inflight++;
+          plane_flight[p].push_back(item);
+          hdr_accepted++;
+          plane_accepted[p]++;
+          if (measure_on && edge_index >= window_start && edge_index <= window_end) begin
+            if (hdr_first_edge < 0)
+              hdr_first_edge = edge_index;
+            else
+              hdr_window_count++;
+            hdr_last_edge = edge_index;
+          end
+        end
+      end
+
+      // ready rules
+      if (checks_on && !quiet) begin
+        for (int p = 0; p < 2; p++)
+          if (!ready[p] && plane_flight[p].size() < 2)
+            bench_error($sformatf("pln%0d_hdr_ready low with room in its input buffer", p));
+        if (!intake_opened && vif.sch_rd_ready) begin
+          intake_opened     = 1;
+          intake_open_cycle = edge_index;
+          if (core_reset_seen && edge_index < intake_open_low)
+            bench_error($sformatf("intake opened at cycle %0d, before the clear and quiet period end at %0d",
+                                  edge_index, intake_open_low));
+          if (core_reset_seen && edge_index > intake_open_high)
+            bench_error($sformatf("intake opened at cycle %0d, %0d cycles after the reset ended; due by %0d",
+                                  edge_index, edge_index - core_release_cycle - 2, intake_open_high));
+        end
+        // intake also closes while retransmit records cannot leave
+        if (intake_opened && !vif.sch_rd_ready && rd_flight.size() < 2 && edge_index > last_rtx_block + 16)
+          bench_error($sformatf("sch_rd_ready low with %0d descriptors waiting for their request headers",
+                                rd_flight.size()));
+      end
+
+      // Accepted descriptors and headers wait only for a cause that the
+      // interface allows: output back-pressure, a retransmit record that
+      // cannot leave, an apply, or no room for the key
+      if (vif.sch_rtx_valid && !vif.sch_rtx_ready)
+        last_rtx_block = edge_index;
+      if (vif.sch_req_valid && !vif.sch_req_ready)
+        last_req_block = edge_index;
+      if ((vif.dma_plc_valid && !vif.dma_plc_ready) || (vif.sch_cpl_valid && !vif.sch_cpl_ready))
+        last_plc_block = edge_index;
+      if (apply_active)
+        last_apply = edge_index;
+      if (checks_on && rd_flow_check && intake_opened && rd_flight.size() > 0) begin
+        bit [10:0] dest = rd_flight[0].desc.dest;
+        bit [30:0] key  = {model.peek_next_id(dest), dest};
+        longint    waited;
+        if (model.waiting_inserts.size() > 0 ||
+            (model.free_candidates(key) == 0 && model.stash_count() == STASH_DEPTH))
+          last_table_full = edge_index;
+        waited = edge_index - max_long(max_long(max_long(rd_flight[0].accept_cycle, last_request_cycle),
+                                                max_long(last_req_block, last_rtx_block)),
+                                       max_long(last_apply, last_table_full));
+        if (waited > HOLD_LIMIT) begin
+          bench_error($sformatf("descriptor for dest %0d held for %0d cycles with no cause", dest, waited));
+          last_request_cycle = edge_index;
+        end
+      end
+      if (checks_on && plane_flow_check && (plane_flight[0].size() + plane_flight[1].size()) > 0) begin
+        longint oldest = edge_index;
+        longint waited;
+        for (int p = 0; p < 2; p++)
+          if (plane_flight[p].size() > 0 && plane_flight[p][0].accept_cycle < oldest)
+            oldest = plane_flight[p][0].accept_cycle;
+        waited = edge_index - max_long(max_long(oldest, last_placement_cycle), max_long(last_plc_block, last_apply));
+        if (waited > HOLD_LIMIT) begin
+          bench_error($sformatf("response header held for %0d cycles with no cause", waited));
+          last_placement_cycle = edge_index;
+        end
+      end
+
+      prev_plc_valid = vif.dma_plc_valid;
+      prev_plc_xfer  = plc_xfer;
+      prev_plc_desc  = vif.dma_plc_desc;
+      prev_req_valid = vif.sch_req_valid;
+      prev_req_xfer  = req_xfer;
+      prev_req_hdr   = vif.sch_req_hdr;
+      prev_cpl_valid = vif.sch_cpl_valid;
+      prev_cpl_xfer  = cpl_xfer;
+      prev_cpl_data  = vif.sch_cpl_data;
+      prev_rtx_valid = vif.sch_rtx_valid;
+      prev_rtx_xfer  = rtx_xfer;
+      prev_rtx_data  = vif.sch_rtx_data;
+    endtask
+
+    task core_loop();
+      forever begin
+        @(posedge vif.core_clk);
+        cycle++;
+        #(core_period * 0.25);
+        drive_core();
+        #(core_period * 0.5);
+        sample_core();
+      end
+    endtask
+
+    // ==========================================================================
+    // Register port
+    // ==========================================================================
+
+    function bit cfg_in_reset(longint cfg_edge);
+      return !vif.cfg_rst_n || cfg_edge <= cfg_release_cycle + 2;
+    endfunction
+
+    task cfg_monitor();
+      forever begin
+        @(posedge vif.cfg_clk);
+        cfg_cycle++;
+        #(cfg_period * 0.75);
+        if (checks_on) begin
+          if (cfg_in_reset(cfg_cycle + 1) && vif.reg_ack)
+            bench_error("reg_ack high during the register reset");
+          if (!vif.reg_ack && vif.reg_rdata != 0)
+            bench_error($sformatf("reg_rdata %08h while reg_ack is low", vif.reg_rdata));
+          if (vif.reg_ack && reg_ack_last)
+            bench_error("reg_ack high for two cycles");
+          if (vif.reg_ack && !vif.reg_req)
+            bench_error("reg_ack with no request");
+        end
+        reg_ack_last = vif.reg_ack;
+      end
+    endtask
+
+    task reg_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output longint start, output longint finish);
+      int waited;
+      while (reg_lock)
+        @(posedge vif.cfg_clk);
+      reg_lock = 1;
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.reg_write = write;
+      vif.reg_addr  = addr;
+      vif.reg_wdata = write ? wdata : 32'h0;
+      vif.reg_req   = 1'b1;
+      start         = cycle;
+      rdata         = 32'h0;
+      waited        = 0;
+      forever begin
+        #(cfg_period * 0.5);
+        if (vif.reg_ack === 1'b1) begin
+          rdata = vif.reg_rdata;
+          break;
+        end
+        waited++;
+        if (waited > reg_limit) begin
+          bench_error($sformatf("register access to %02h not answered in %0d cfg_clk cycles", addr, reg_limit));
+          break;
+        end
+        @(posedge vif.cfg_clk);
+        #(cfg_period * 0.25);
+      end
+      finish = cycle;
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.reg_req   = 1'b0;
+      vif.reg_write = 1'b0;
+      vif.reg_addr  = 8'h0;
+      vif.reg_wdata = 32'h0;
+      reg_lock      = 0;
+    endtask
+
+    task reg_write_word(input bit [7:0] addr, input bit [31:0] data);
+      bit [31:0] unused;
+      longint    start;
+      longint    finish;
+      reg_access(1'b1, addr, data, unused, start, finish);
+    endtask
+
+    task reg_read_word(input bit [7:0] addr, output bit [31:0] data);
+      longint start;
+      longint finish;
+      reg_access(1'b0, addr, 32'h0, data, start, finish);
+    endtask
+
+    task expect_register(input bit [7:0] addr, input bit [31:0] expected, input string what);
+      bit [31:0] data;
+      reg_read_word(addr, data);
+      if (data !== expected)
+        bench_error($sformatf("register %02h (%s) read %08h, expected %08h", addr, what, data, expected));
+    endtask
+
+    function bit [31:0] config_word(config_t cfg, bit [7:0] addr);
+      case (addr)
+        ADDR_HASH_SEED0:        return {1'b0, cfg.seed[0]};
+        ADDR_HASH_SEED0 + 8'd1: return {1'b0, cfg.seed[1]};
+        ADDR_HASH_SEED0 + 8'd2: return {1'b0, cfg.seed[2]};
+        ADDR_HASH_SEED0 + 8'd3: return {1'b0, cfg.seed[3]};
+        ADDR_EPOCH_LENGTH:      return {15'h0, cfg.epoch_length};
+        ADDR_TIMEOUT:           return {28'h0, cfg.timeout};
+        ADDR_SCAN_INTERVAL:     return {25'h0, cfg.scan_interval};
+        ADDR_SPRAY_STRIDE:      return {13'h0, cfg.spray_stride};
+        default:                return 32'h0;
+      endcase
+    endfunction
+
+    task write_config(config_t cfg, bit only_changes);
+      for (int a = int'(ADDR_HASH_SEED0); a <= int'(ADDR_SPRAY_STRIDE); a++)
+        if (!only_changes || config_word(cfg, 8'(a)) != config_word(reg_file, 8'(a)))
+          reg_write_word(8'(a), config_word(cfg, 8'(a)));
+      reg_file = cfg;
+    endtask
+
+    task expect_config(config_t cfg, string what);
+      for (int a = int'(ADDR_HASH_SEED0); a <= int'(ADDR_SPRAY_STRIDE); a++)
+        expect_register(8'(a), config_word(cfg, 8'(a)), what);
+    endtask
+
+    // Apply the register file, wait for the answer and report a refusal
+    task apply_config(config_t cfg, output bit refused);
+      bit [31:0] data;
+      longint    start;
+      longint    finish;
+      int        polls;
+      write_config(cfg, 1'b1);
+      model.apply_started(cfg, cycle);
+      apply_active          = 1;
+      apply_control_written = 0;
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      apply_control_written = 1;
+      polls = 0;
+      do begin
+        reg_access(1'b0, ADDR_CONTROL, 32'h0, data, start, finish);
+        polls++;
+      end while (data[0] && polls < 400);
+      if (data[0])
+        bench_error("CONTROL.APPLY still set after 400 polls");
+      reg_read_word(ADDR_STATUS, data);
+      refused = data[2];
+      if (refused)
+        reg_write_word(ADDR_STATUS, STATUS_APPLY_REFUSED);
+      model.apply_answered(refused, finish);
+      apply_active = 0;
+    endtask
+
+    // ==========================================================================
+    // Counters
+    // ==========================================================================
+
+    typedef struct {
+      longint reads;
+      longint responses;
+      longint reason [8];
+      longint done;
+      longint completions;
+      longint retransmits;
+      longint stash;
+      longint reserved_low;
+      longint reserved_high;
+      longint inflight;
+      longint outstanding;
+      longint open;
+      longint live;
+    } counter_snapshot_t;
+
+    function counter_snapshot_t snapshot();
+      counter_snapshot_t s;
+      s.reads       = rd_accepted;
+      s.responses   = hdr_accepted;
+      foreach (s.reason[r])
+        s.reason[r] = model.count_reason[r];
+      s.done          = done_seen;
+      s.completions   = completions_seen;
+      s.retransmits   = retransmits_seen;
+      s.stash         = model.count_stash_inserts;
+      s.reserved_low  = reserved_requested;
+      s.reserved_high = reserved_accepted;
+      s.inflight      = plane_flight[0].size() + plane_flight[1].size();
+      s.outstanding   = rd_flight.size();
+      s.open          = model.open_count();
+      s.live          = model.live.num();
+      return s;
+    endfunction
+
+    // A counter read samples some cycle between the start and the end of
+    // the access, so it is held between the two snapshots
+    task check_counter(bit [7:0] addr, bit check_stash);
+      counter_snapshot_t opening;
+      counter_snapshot_t closing;
+      bit [31:0]         data;
+      longint            start;
+      longint            finish;
+      longint            low;
+      longint            high;
+      longint            unwrapped;
+      string             name;
+      opening = snapshot();
+      reg_access(1'b0, addr, 32'h0, data, start, finish);
+      closing = snapshot();
+      case (addr)
+        ADDR_READS: begin
+          name = "READS";
+          low  = opening.reads;
+          high = closing.reads;
+        end
+        ADDR_RESPONSES: begin
+          name = "RESPONSES";
+          low  = opening.responses;
+          high = closing.responses;
+        end
+        ADDR_COMPLETIONS: begin
+          name = "COMPLETIONS";
+          low  = max_long(opening.done, opening.completions);
+          high = closing.done + closing.inflight;
+        end
+        ADDR_RETRANSMITS: begin
+          name = "RETRANSMITS";
+          low  = opening.retransmits;
+          high = closing.retransmits + closing.live;
+        end
+        ADDR_STASH_INSERTS: begin
+          name = "STASH_INSERTS";
+          low  = opening.stash;
+          high = closing.stash + closing.outstanding;
+          if (!check_stash || !model.slots_exact)
+            return;
+        end
+        ADDR_RESERVED_BITS: begin
+          name = "RESERVED_BITS";
+          low  = opening.reserved_low;
+          high = closing.reserved_high;
+        end
+        ADDR_OPEN_MESSAGES: begin
+          name = "OPEN_MESSAGES";
+          // evictions during the access lower the count
+          if (closing.inflight != 0 || closing.outstanding != 0 || opening.inflight != 0 || opening.outstanding != 0)
+            return;
+          low  = closing.open;
+          high = opening.open;
+        end
+        ADDR_EPOCH: begin
+          if (!model.epoch.observe_read(data[3:0], start, finish, unwrapped))
+            bench_error($sformatf("EPOCH read %0d, which the epoch cannot have reached (at least %0d, at most %0d)",
+                                  data[3:0], model.epoch.low, model.epoch.upper(finish)));
+          if (data[31:4] != 0)
+            bench_error($sformatf("EPOCH read %08h, unused bits set", data));
+          return;
+        end
+        default: begin
+          name = $sformatf("reason %0d", addr - ADDR_PLACED);
+          low  = opening.reason[addr - ADDR_PLACED];
+          high = closing.reason[addr - ADDR_PLACED] + closing.inflight;
+        end
+      endcase
+      if (longint'(data) < low || longint'(data) > high)
+        bench_error($sformatf("counter %s read %0d, expected %0d to %0d", name, data, low, high));
+    endtask
+
+    task check_all_counters(bit check_stash);
+      for (int a = int'(ADDR_READS); a <= int'(ADDR_EPOCH); a++)
+        check_counter(8'(a), check_stash);
+    endtask
+
+    // ==========================================================================
+    // Epoch polling
+    // ==========================================================================
+
+    task epoch_poll();
+      bit [31:0] data;
+      longint    start;
+      longint    finish;
+      longint    unwrapped;
+      forever begin
+        while (!epoch_poll_on)
+          @(posedge vif.cfg_clk);
+        epoch_poll_busy = 1;
+        reg_access(1'b0, ADDR_EPOCH, 32'h0, data, start, finish);
+        if (vif.core_rst_n && !model.epoch.observe_read(data[3:0], start, finish, unwrapped))
+          bench_error($sformatf("EPOCH read %0d, which the epoch cannot have reached (at least %0d, at most %0d)",
+                                data[3:0], model.epoch.low, model.epoch.upper(finish)));
+        epoch_poll_busy = 0;
+        repeat (2)
+          @(posedge vif.cfg_clk);
+      end
+    endtask
+
+    task stop_epoch_poll();
+      epoch_poll_on = 0;
+      while (epoch_poll_busy)
+        @(posedge vif.cfg_clk);
+    endtask
+
+    // ==========================================================================
+    // Waiting
+    // ==========================================================================
+
+    task wait_cycles(int count);
+      repeat (count)
+        @(posedge vif.core_clk);
+    endtask
+
+    task wait_requested(rd_item item, int limit, string what);
+      int waited = 0;
+      while (!item.requested && waited < limit) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+      if (!item.requested)
+        bench_error($sformatf("%s: no request header for dest %0d after %0d cycles", what, item.desc.dest, limit));
+    endtask
+
+    task wait_judged(hdr_item item, int limit);
+      int waited = 0;
+      while (!item.judged && waited < limit) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+      if (!item.judged)
+        bench_error($sformatf("no placement descriptor for dest %0d msg_id %0d seg %0d after %0d cycles",
+                              item.hdr.dest, item.hdr.msg_id, item.hdr.seg_offset, limit));
+    endtask
+
+    function bit ports_idle();
+      return rd_queue.size() == 0 && rd_flight.size() == 0 && plane_queue[0].size() == 0 &&
+             plane_queue[1].size() == 0 && plane_flight[0].size() == 0 && plane_flight[1].size() == 0 &&
+             !vif.sch_req_valid && !vif.dma_plc_valid && !vif.sch_cpl_valid && !vif.sch_rtx_valid;
+    endfunction
+
+    // Wait until every source is empty and every output has drained
+    task wait_drained(int limit);
+      int waited = 0;
+      int calm   = 0;
+      while (calm < 16 && waited < limit) begin
+        @(posedge vif.core_clk);
+        waited++;
+        calm = ports_idle() ? calm + 1 : 0;
+      end
+      if (calm < 16)
+        bench_error($sformatf("ports not drained after %0d cycles: rd queue %0d flight %0d, planes %0d/%0d flight %0d/%0d",
+                              limit, rd_queue.size(), rd_flight.size(), plane_queue[0].size(),
+                              plane_queue[1].size(), plane_flight[0].size(), plane_flight[1].size()));
+    endtask
+
+    task wait_epoch(longint target, int limit);
+      int waited = 0;
+      while (model.epoch.low < target && waited < limit) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+      if (model.epoch.low < target)
+        bench_error($sformatf("epoch still below %0d after %0d cycles", target, limit));
+    endtask
+
+    // ==========================================================================
+    // Start-up
+    // ==========================================================================
+
+    // A small epoch length, timeout and scan interval are written while
+    // core_rst_n is still low, so the quiet period after the reset is short.
+    // Each run then applies its own aging settings.
+    function config_t startup_config();
+      config_t cfg = default_config();
+      cfg.epoch_length  = 17'd500;
+      cfg.timeout       = 4'd1;
+      cfg.scan_interval = 7'd1;
+      return cfg;
+    endfunction
+
+    function config_t run_config(int epoch_length, int timeout, int scan_interval);
+      config_t cfg = reg_file;
+      cfg.epoch_length  = 17'(epoch_length);
+      cfg.timeout       = 4'(timeout);
+      cfg.scan_interval = 7'(scan_interval);
+      return cfg;
+    endfunction
+
+    task request_core_reset();
+      core_reset_request = 1;
+      while (core_reset_request)
+        @(posedge vif.core_clk);
+    endtask
+
+    task request_core_release();
+      core_release_request = 1;
+      while (core_release_request)
+        @(posedge vif.core_clk);
+    endtask
+
+    task cfg_reset_pulse(int length);
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.cfg_rst_n = 1'b0;
+      repeat (length)
+        @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.cfg_rst_n     = 1'b1;
+      cfg_release_cycle = cfg_cycle;
+    endtask
+
+    task wait_intake_open();
+      int waited = 0;
+      while (!intake_opened && waited < 20000) begin
+        @(posedge vif.core_clk);
+        waited++;
+      end
+    endtask
+
+    task start_block(config_t cfg, bit register_map);
+      bit [31:0] data;
+      wait_cycles(3);
+      request_core_reset();
+      vif.cfg_rst_n = 1'b0;
+      wait_cycles(2);
+      checks_on = 1;
+      repeat (4)
+        @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.cfg_rst_n     = 1'b1;
+      cfg_release_cycle = cfg_cycle;
+      repeat (3)
+        @(posedge vif.cfg_clk);
+
+      if (register_map)
+        register_defaults();
+
+      write_config(cfg, 1'b0);
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      expect_register(ADDR_CONTROL, 32'h1, "apply pending while the core is in reset");
+      reg_read_word(ADDR_STATUS, data);
+      if ((data & (STATUS_CORE_RESET | STATUS_APPLY_BUSY)) != (STATUS_CORE_RESET | STATUS_APPLY_BUSY))
+        bench_error($sformatf("STATUS %08h during core reset with an apply pending", data));
+      if (data & STATUS_ZERO_READ)
+        reg_write_word(ADDR_STATUS, STATUS_ZERO_READ);
+      request_core_release();
+
+      do
+        reg_read_word(ADDR_CONTROL, data);
+      while (data[0] && cycle < 20000);
+      if (data[0])
+        bench_error("the apply written during reset was never answered");
+      wait_intake_open();
+      if (!intake_opened)
+        abort_run("intake never opened after the start-up reset");
+      wait_cycles(200);
+      reg_read_word(ADDR_STATUS, data);
+      if (data != 0)
+        bench_error($sformatf("STATUS %08h after start-up, expected 0", data));
+    endtask
+
+    task start_run(int epoch_length, int timeout, int scan_interval, bit register_map);
+      bit refused;
+      start_block(startup_config(), register_map);
+      apply_config(run_config(epoch_length, timeout, scan_interval), refused);
+      if (refused)
+        bench_error("apply with unchanged seeds refused");
+      model.settle_apply();
+    endtask
+
+    // ==========================================================================
+    // Register map
+    // ==========================================================================
+
+    task register_defaults();
+      bit [31:0] data;
+      config_t   defaults = default_config();
+      config_t   pattern;
+
+      expect_register(ADDR_ID, ID_VALUE, "ID");
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL reset value");
+      expect_config(defaults, "reset value");
+      reg_read_word(ADDR_STATUS, data);
+      if (data != STATUS_CORE_RESET)
+        bench_error($sformatf("STATUS %08h with the core in reset, expected %08h", data, STATUS_CORE_RESET));
+
+      // counters read zero while the core is in reset
+      expect_register(ADDR_READS, 32'h0, "READS during core reset");
+      expect_register(ADDR_EPOCH, 32'h0, "EPOCH during core reset");
+      expect_register(ADDR_STATUS, STATUS_CORE_RESET | STATUS_ZERO_READ, "ZERO_READ after a counter read in reset");
+      reg_write_word(ADDR_STATUS, 32'hFFFF_FFEF);
+      expect_register(ADDR_STATUS, STATUS_CORE_RESET | STATUS_ZERO_READ, "W1C of other bits leaves ZERO_READ");
+      reg_write_word(ADDR_STATUS, STATUS_ZERO_READ);
+      expect_register(ADDR_STATUS, STATUS_CORE_RESET, "ZERO_READ cleared by W1C");
+
+      // read-back with unused bits
+      pattern.seed[0]       = '1;
+      pattern.seed[1]       = '1;
+      pattern.seed[2]       = '1;
+      pattern.seed[3]       = '1;
+      pattern.epoch_length  = '1;
+      pattern.timeout       = '1;
+      pattern.scan_interval = '1;
+      pattern.spray_stride  = '1;
+      for (int a = int'(ADDR_HASH_SEED0); a <= int'(ADDR_SPRAY_STRIDE); a++)
+        reg_write_word(8'(a), 32'hFFFF_FFFF);
+      expect_config(pattern, "all ones written");
+      for (int a = int'(ADDR_HASH_SEED0); a <= int'(ADDR_SPRAY_STRIDE); a++)
+        reg_write_word(8'(a), 32'h0);
+      pattern = '0;
+      expect_config(pattern, "zeros written");
+      for (int a = int'(ADDR_HASH_SEED0); a <= int'(ADDR_SPRAY_STRIDE); a++) begin
+        bit [63:0] value = rng.next();
+        reg_write_word(8'(a), value[31:0]);
+        expect_register(8'(a), value[31:0] & config_word('1, 8'(a)), "random value written");
+      end
+
+      // read-only and unused addresses
+      reg_write_word(ADDR_ID, 32'h1234_5678);
+      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+      reg_write_word(ADDR_READS, 32'h0000_00FF);
+      expect_register(ADDR_READS, 32'h0, "READS after a write in reset");
+      reg_write_word(ADDR_STATUS, STATUS_ZERO_READ);
+      foreach (unused_addresses[i]) begin
+        reg_write_word(unused_addresses[i], 32'hFFFF_FFFF);
+        expect_register(unused_addresses[i], 32'h0, "unused address");
+      end
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after other writes");
+    endtask
+
+    // ==========================================================================
+    // Message helpers
+    // ==========================================================================
+
+    task open_messages(int count, int min_length, int max_length, ref rd_item items [$]);
+      for (int i = 0; i < count; i++) begin
+        rd_item item = make_read(pick_dest(), rng.range(min_length, max_length), 1'b0);
+        queue_read(item);
+        items.push_back(item);
+      end
+      foreach (items[i]) begin
+        wait_requested(items[i], 4000, "open message");
+        if (!items[i].requested)
+          abort_run("descriptors are not answered");
+      end
+    endtask
+
+    function hdr_item send_segment(bit plane, rdt_message msg, int seg, longint not_before);
+      return queue_header(plane, msg.dest, msg.msg_id, seg, not_before);
+    endfunction
+
+    // Segments of one message in shuffled blocks of 64, so every segment
+    // falls inside the window when it is judged
+    typedef int int_queue_t [$];
+
+    function int_queue_t block_order(int length);
+      int_queue_t order;
+      for (int block = 0; block < length; block += 64) begin
+        int last = (block + 64 < length) ? block + 64 : length;
+        int part [$];
+        for (int s = block; s < last; s++)
+          part.push_back(s);
+        for (int i = part.size() - 1; i > 0; i--) begin
+          int j    = rng.range(0, i);
+          int swap = part[i];
+          part[i] = part[j];
+          part[j] = swap;
+        end
+        foreach (part[i])
+          order.push_back(part[i]);
+      end
+      return order;
+    endfunction
+
+    task keep_planes_below(int depth);
+      while (plane_queue[0].size() + plane_queue[1].size() > depth)
+        @(posedge vif.core_clk);
+    endtask
+
+    // Send every segment of the given messages, shuffled over both planes
+    task complete_messages(rdt_message msgs [$]);
+      seg_ref order [$];
+      foreach (msgs[m])
+        for (int s = 0; s <= int'(msgs[m].seg_count_m1); s++) begin
+          seg_ref entry = new();
+          entry.dest   = msgs[m].dest;
+          entry.msg_id = msgs[m].msg_id;
+          entry.seg    = s;
+          order.push_back(entry);
+        end
+      for (int i = order.size() - 1; i > 0; i--) begin
+        int     j    = rng.range(0, i);
+        seg_ref swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i]) begin
+        void'(queue_header(rng.chance(50), order[i].dest, order[i].msg_id, order[i].seg, 0));
+        keep_planes_below(8);
+      end
+    endtask
+
+    function void open_list(ref rdt_message msgs [$]);
+      msgs.delete();
+      foreach (model.live[k])
+        if (!model.live[k].evicted && !model.live[k].rtx_seen)
+          msgs.push_back(model.live[k]);
+    endfunction
+
+    task complete_all_open();
+      rdt_message msgs [$];
+      open_list(msgs);
+      complete_messages(msgs);
+    endtask
+
+    // Every output drained and every count in the registers exact
+    task final_checks(bit require_empty, bit check_stash);
+      plane_source = 0;
+      rd_source    = 0;
+      plc_ready_pct = 100;
+      req_ready_pct = 100;
+      cpl_ready_pct = 100;
+      rtx_ready_pct = 100;
+      wait_drained(20000);
+      wait_cycles(32);
+      model.final_check(require_empty);
+      check_all_counters(check_stash);
+      $display("NOTE reads %0d, headers %0d, reasons %0d/%0d/%0d/%0d/%0d/%0d, completions %0d, retransmits %0d, stash inserts %0d, epoch at least %0d",
+               rd_accepted, hdr_accepted, model.count_reason[0], model.count_reason[1], model.count_reason[2],
+               model.count_reason[3], model.count_reason[4], model.count_reason[5], model.count_done,
+               model.count_retransmits, model.count_stash_inserts, model.epoch.low);
+    endtask
+
+    function void traffic_on(int profile, int read_rate, int header_rate);
+      rd_source     = 1;
+      rd_profile    = profile;
+      rd_rate       = read_rate;
+      plane_source  = 1;
+      plane_rate    = header_rate;
+      pool_feed     = 1;
+      duplicate_pct = 2;
+      unmatched_pct = 1;
+    endfunction
+
+    // New reads and no responses, so that every expired message stays
+    // expired and the scan cannot move past it
+    function void reads_only(int read_rate);
+      rd_source    = 1;
+      rd_profile   = 1;
+      rd_rate      = read_rate;
+      pool_feed    = 0;
+      plane_source = 0;
+    endfunction
+
+    task traffic_off();
+      rd_source = 0;
+      while (rd_queue.size() > 0 || rd_flight.size() > 0)
+        @(posedge vif.core_clk);
+      while (pool.size() > 0 || plane_queue[0].size() > 0 || plane_queue[1].size() > 0)
+        @(posedge vif.core_clk);
+      plane_source = 0;
+    endtask
+
+    // Descriptors accepted over a span, to show that intake has closed
+    task count_accepts(int span, output longint reads, output longint headers);
+      longint reads_before   = rd_accepted;
+      longint headers_before = hdr_accepted;
+      wait_cycles(span);
+      reads   = rd_accepted - reads_before;
+      headers = hdr_accepted - headers_before;
+    endtask
+
+    // Find a destination whose next key has the wanted number of free
+    // candidate slots; -1 when none
+    function int find_dest(int free_wanted, int way_wanted, int first_dest);
+      for (int i = 0; i < 2048; i++) begin
+        int        dest = (first_dest + i) % 2048;
+        bit [30:0] key;
+        if (dest_pending.exists(dest) && dest_pending[dest] > 0)
+          continue;
+        key = {model.peek_next_id(11'(dest)), 11'(dest)};
+        if (model.live.exists(key))
+          continue;
+        if (model.free_candidates(key) != free_wanted)
+          continue;
+        if (way_wanted >= 0 && !model.slot_free(key, way_wanted))
+          continue;
+        return dest;
+      end
+      return -1;
+    endfunction
+
+    // ==========================================================================
+    // Run 1: sustained workload
+    // ==========================================================================
+
+    task run_workload();
+      real rsp_rate;
+      real rd_rate_figure;
+      start_run(500, 3, 64, 0);
+      traffic_on(0, 100, 0);
+      while (pool.size() < 48)
+        @(posedge vif.core_clk);
+      plane_rate       = 100;
+
+      window_start     = cycle + 300;
+      window_end       = window_start + 2400;
+      hdr_first_edge   = -1;
+      rd_first_edge    = -1;
+      hdr_window_count = 0;
+      rd_window_count  = 0;
+      measure_on       = 1;
+      wait_cycles(300);
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
+      wait_cycles(2400);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      wait_cycles(4);
+      measure_on = 0;
+      check_counter(ADDR_READS, 0);
+      check_counter(ADDR_PLACED, 0);
+      traffic_off();
+
+      if (hdr_window_count == 0 || rd_window_count == 0)
+        bench_error("no transfers in the measurement window");
+      else begin
+        rsp_rate       = real'(hdr_last_edge - hdr_first_edge) / real'(hdr_window_count);
+        rd_rate_figure = real'(rd_last_edge - rd_first_edge) / real'(rd_window_count);
+        $display("FIGURE rsp_cycles_per_header %0.3f", rsp_rate);
+        $display("FIGURE rd_cycles_per_read %0.3f", rd_rate_figure);
+        if (hdr_last_edge - hdr_first_edge > 2 * hdr_window_count)
+          bench_error($sformatf("response rate %0.3f cycles per header, limit 2.0", rsp_rate));
+        if (rd_last_edge - rd_first_edge > 2 * rd_window_count)
+          bench_error($sformatf("read rate %0.3f cycles per read, limit 2.0", rd_rate_figure));
+      end
+      final_checks(1, 0);
+      if (model.count_reason[REASON_PLACE] == 0 || model.count_reason[REASON_DUPLICATE] == 0 ||
+          model.count_reason[REASON_UNMATCHED] == 0 || model.count_done == 0)
+        bench_error("workload did not place, duplicate, miss and complete");
+    endtask
+
+    // ==========================================================================
+    // Run 2: uncontended latency
+    // ==========================================================================
+
+    task run_latency();
+      rd_item     items [$];
+      rdt_message msgs [$];
+      int         next_seg [int];
+      hdr_item    item;
+      start_run(500, 3, 64, 0);
+      open_messages(24, 2, 12, items);
+      foreach (items[i]) begin
+        msgs.push_back(items[i].msg);
+        next_seg[i] = 0;
+      end
+      latency_max = 0;
+      latency_on  = 1;
+      for (int n = 0; n < 160; n++) begin
+        int         pick  = rng.range(0, msgs.size() - 1);
+        int         roll  = rng.range(0, 99);
+        bit         plane = rng.chance(50);
+        rdt_message msg   = msgs[pick];
+        int         seg;
+        wait_cycles(rng.range(0, 3));
+        if (roll < 10)
+          item = queue_header(plane, msg.dest, 20'hFFFFF - 20'(n), 0, cycle + 1);
+        else if (roll < 20 && next_seg[pick] > 0)
+          item = send_segment(plane, msg, rng.range(0, next_seg[pick] - 1), cycle + 1);
+        else if (roll < 25)
+          item = send_segment(plane, msg, int'(msg.seg_count_m1) + 1 + rng.range(0, 20), cycle + 1);
+        else if (next_seg[pick] <= int'(msg.seg_count_m1)) begin
+          seg = next_seg[pick];
+          next_seg[pick]++;
+          item = send_segment(plane, msg, seg, cycle + 1);
+        end
+        else
+          item = send_segment(plane, msg, 0, cycle + 1);
+        wait_judged(item, 200);
+      end
+      latency_on = 0;
+      $display("FIGURE placement_latency_cycles %0d", latency_max);
+      if (latency_max > 8)
+        bench_error($sformatf("placement latency %0d cycles, limit 8", latency_max));
+      if (model.count_done == 0 || model.count_reason[REASON_UNMATCHED] == 0)
+        bench_error("latency run saw no completion or no unmatched header");
+      final_checks(0, 1);
+    endtask
+
+    // ==========================================================================
+    // Run 3: reorder and duplicates
+    // ==========================================================================
+
+
+    task run_reorder();
+      rd_item      items [$];
+      stream_state streams [$];
+      stream_state active [$];
+      int          lengths [$] = '{1, 2, 7, 8, 9, 16, 17, 100, 129, 200, 1024};
+      start_run(500, 3, 64, 0);
+
+      for (int i = 0; i < 9; i++)
+        lengths.push_back(rng.range(20, 300));
+      foreach (lengths[i]) begin
+        rd_item item = make_read(rng.range(0, 2047), lengths[i], 1'b0);
+        queue_read(item);
+        items.push_back(item);
+      end
+      foreach (items[i]) begin
+        stream_state state = new();
+        wait_requested(items[i], 4000, "reorder message");
+        if (!items[i].requested)
+          abort_run("descriptors are not answered");
+        state.msg      = items[i].msg;
+        state.position = 0;
+        state.order    = block_order(int'(state.msg.seg_count_m1) + 1);
+        streams.push_back(state);
+      end
+
+      // exact edges of the window of the long message, probed with the
+      // planes idle so that the base is known
+      edge_probes(streams[10]);
+
+      // the long message first, with three others beside it
+      active.push_back(streams[10]);
+      streams.delete(10);
+      while (active.size() > 0) begin
+        int          pick;
+        stream_state state;
+        int          roll;
+        bit          plane;
+        int          limit;
+        while (active.size() < 4 && streams.size() > 0)
+          active.push_back(streams.pop_front());
+        pick  = rng.range(0, active.size() - 1);
+        state = active[pick];
+        roll  = rng.range(0, 99);
+        plane = rng.chance(50);
+        limit = int'(state.msg.seg_count_m1);
+        if (roll < 5 && state.sent.size() > 0)
+          void'(send_segment(plane, state.msg, state.sent[rng.range(0, state.sent.size() - 1)], 0));
+        else if (roll < 7 && state.sent.size() > 20)
+          void'(send_segment(plane, state.msg, state.sent[rng.range(0, 8)], 0));
+        else if (roll < 9 && limit < 1023)
+          void'(send_segment(plane, state.msg, rng.range(limit + 1, 1023), 0));
+        else if (roll < 11 && state.position + 200 <= limit)
+          void'(send_segment(plane, state.msg, state.order[state.position] + 200 - (state.order[state.position] % 8) +
+                             rng.range(0, 7), 0));
+        else if (roll < 14 && state.position < state.order.size()) begin
+          // one segment on both planes in the same cycle
+          int seg = state.order[state.position];
+          state.position++;
+          state.sent.push_back(seg);
+          keep_planes_below(0);
+          void'(send_segment(1'b0, state.msg, seg, cycle + 1));
+          void'(send_segment(1'b1, state.msg, seg, cycle + 1));
+        end
+        else if (state.position < state.order.size()) begin
+          int seg = state.order[state.position];
+          state.position++;
+          state.sent.push_back(seg);
+          void'(send_segment(plane, state.msg, seg, 0));
+        end
+        else begin
+          // late responses after the last segment
+          void'(send_segment(plane, state.msg, state.sent[rng.range(0, state.sent.size() - 1)], 0));
+          void'(send_segment(!plane, state.msg, 0, 0));
+          active.delete(pick);
+        end
+        if (rng.chance(2))
+          void'(queue_header(rng.chance(50), 11'(rng.range(0, 2047)), 20'hE0000 | 20'(rng.range(0, 4095)), 0, 0));
+        if (state.msg.seg_count_m1 == 1023 && state.position % 128 == 100)
+          edge_probes(state);
+        keep_planes_below(6);
+      end
+      final_checks(1, 1);
+      for (int r = 0; r <= 5; r++)
+        if (model.count_reason[r] == 0)
+          bench_error($sformatf("reorder run produced no %s descriptor", reason_name(3'(r))));
+      if (model.count_done != lengths.size())
+        bench_error($sformatf("%0d completions for %0d messages", model.count_done, lengths.size()));
+    endtask
+
+    // Headers on both sides of each window edge, sent one at a time once
+    // everything before them has been judged
+    task edge_probes(stream_state state);
+      rdt_message msg = state.msg;
+      hdr_item    item;
+      int         first;
+      int         offsets [$];
+      keep_planes_below(0);
+      wait_drained(2000);
+      if (!model.is_open(msg.dest, msg.msg_id))
+        return;
+      first = 8 * msg.base;
+      offsets = '{first + 128, first + 127, first + 129};
+      if (first > 0)
+        offsets.push_back(first - 1);
+      offsets.push_back(first);
+      foreach (offsets[i]) begin
+        if (offsets[i] > 1023)
+          continue;
+        item = send_segment(i[0], msg, offsets[i], 0);
+        wait_judged(item, 200);
+      end
+    endtask
+
+    // ==========================================================================
+    // Collision helpers
+    // ==========================================================================
+
+    // Fill the table to about half and the stash to its depth, with no
+    // completions on the way, so the model tracks every slot
+    task fill_table(int fillers, ref rd_item items [$]);
+      rd_item item;
+      int     dest;
+      int     guard;
+      for (int i = 0; i < fillers; i++) begin
+        item = make_read(rng.range(0, 2047), rng.chance(12) ? 24 : rng.range(1, 3), 1'b0);
+        queue_read(item);
+        items.push_back(item);
+        while (rd_queue.size() > 4)
+          @(posedge vif.core_clk);
+      end
+      foreach (items[i]) begin
+        wait_requested(items[i], 4000, "table fill");
+        if (!items[i].requested)
+          abort_run("descriptors are not answered");
+      end
+
+      guard = 0;
+      while (model.stash_count() < STASH_DEPTH && guard < 200) begin
+        longint stash_before = model.count_stash_inserts;
+        guard++;
+        dest = find_dest(0, -1, rng.range(0, 2047));
+        if (dest < 0) begin
+          bench_error("no destination found whose candidates are all full");
+          break;
+        end
+        item = make_read(dest, rng.range(1, 3), 1'b0);
+        queue_read(item);
+        items.push_back(item);
+        wait_requested(item, HOLD_LIMIT + 16, "stash insert with room in the stash");
+        if (model.count_stash_inserts != stash_before + 1)
+          bench_error("a message with four full candidates did not enter the stash");
+      end
+    endtask
+
+    function rdt_message occupant(int way, int index);
+      bit [30:0] key = model.slot_key[way][index];
+      if (!model.slot_used[way][index] || !model.live.exists(key))
+        return null;
+      return model.live[key];
+    endfunction
+
+    function rdt_message stash_occupant(int entry);
+      bit [30:0] key = model.stash_key[entry];
+      if (!model.stash_used[entry] || !model.live.exists(key))
+        return null;
+      return model.live[key];
+    endfunction
+
+    // Segments still to send so that a message completes with segment last
+    task send_all_but_last(rdt_message msg, int last, bit plane);
+      for (int s = 0; s <= int'(msg.seg_count_m1); s++)
+        if (s != last)
+          void'(send_segment(plane, msg, s, 0));
+    endtask
+
+    // ==========================================================================
+    // Run 4: hash collisions, stash and intake back-pressure
+    // ==========================================================================
+
+    task run_collisions();
+      rd_item     items [$];
+      rd_item     item;
+      rd_item     held [$];
+      rdt_message stream [$];
+      rdt_message victim;
+      int         dest;
+      int         way;
+      start_run(500, 3, 127, 0);
+      fill_table(560, items);
+      check_counter(ADDR_STASH_INSERTS, 1);
+      check_counter(ADDR_OPEN_MESSAGES, 1);
+      $display("NOTE table filled: %0d open, stash %0d", model.open_count(), model.stash_count());
+
+      // A key with one free candidate is accepted while headers hit the way
+      // of that candidate and slide their windows
+      for (int trial = 0; trial < 6; trial++) begin
+        int fed;
+        way  = trial % NUM_WAYS;
+        dest = find_dest(1, way, rng.range(0, 2047));
+        if (dest < 0) begin
+          bench_error($sformatf("no destination with only way %0d free", way));
+          continue;
+        end
+        stream.delete();
+        foreach (model.live[k])
+          if (model.live[k].located && model.live[k].way == way && model.live[k].seg_count_m1 >= 2)
+            stream.push_back(model.live[k]);
+        if (stream.size() == 0) begin
+          bench_error($sformatf("no message in way %0d to stream", way));
+          continue;
+        end
+        fed = 0;
+        for (int n = 0; n < 40; n++) begin
+          rdt_message msg = stream[n % stream.size()];
+          int         seg = (n / stream.size()) % int'(msg.seg_count_m1);
+          void'(send_segment(n[0], msg, seg, 0));
+        end
+        wait_cycles(20 + trial);
+        item = make_read(dest, 2, 1'b0);
+        queue_read(item);
+        items.push_back(item);
+        wait_requested(item, HOLD_LIMIT + 16, "insert into the last free candidate");
+        if (item.requested && (!item.msg.located || item.msg.way != way))
+          bench_error("model placed the one-free-candidate key elsewhere");
+        wait_drained(2000);
+      end
+      check_counter(ADDR_STASH_INSERTS, 1);
+
+      // All four candidates and the stash full: the descriptor is held and
+      // blocks the next one, and the buffer of two closes intake
+      dest = find_dest(0, -1, rng.range(0, 2047));
+      if (dest < 0)
+        bench_error("no destination whose candidates are all full");
+      else begin
+        item = make_read(dest, 1, 1'b0);
+        queue_read(item);
+        held.push_back(item);
+        for (int i = 0; i < 3; i++) begin
+          int other = find_dest(4, -1, rng.range(0, 2047));
+          rd_item next = make_read(other < 0 ? 5 : other, 1, 1'b0);
+          queue_read(next);
+          held.push_back(next);
+        end
+        wait_cycles(300);
+        if (held[0].requested)
+          bench_error("descriptor accepted into the table with its candidates and the stash full");
+        if (!held[0].accepted || !held[1].accepted || !held[2].accepted)
+          bench_error("input buffer did not take two descriptors behind the held one");
+        if (held[3].accepted)
+          bench_error($sformatf("a third descriptor was accepted behind a held one (accepted at cycles %0d, %0d, %0d, %0d)",
+                                held[0].accept_cycle, held[1].accept_cycle, held[2].accept_cycle, held[3].accept_cycle));
+        if (vif.sch_rd_ready)
+          bench_error("sch_rd_ready high with the input buffer full");
+
+        // release through a candidate slot
+        victim = null;
+        for (int w = 0; w < NUM_WAYS && victim == null; w++)
+          victim = occupant(w, model.candidate({model.peek_next_id(11'(dest)), 11'(dest)}, w));
+        if (victim == null)
+          bench_error("no occupant found in the held key's candidates");
+        else begin
+          rdt_message one [$];
+          one.push_back(victim);
+          complete_messages(one);
+          foreach (held[i])
+            wait_requested(held[i], 400, "held descriptor after a candidate freed");
+        end
+        wait_drained(4000);
+      end
+
+      // the same, released through the stash
+      held.delete();
+      if (model.stash_count() < STASH_DEPTH) begin
+        dest = find_dest(0, -1, rng.range(0, 2047));
+        item = make_read(dest, 1, 1'b0);
+        queue_read(item);
+        wait_requested(item, 200, "refill of the stash");
+      end
+      dest = find_dest(0, -1, rng.range(0, 2047));
+      if (dest < 0 || model.stash_count() < STASH_DEPTH)
+        bench_error("stash could not be filled again");
+      else begin
+        longint stash_before = model.count_stash_inserts;
+        item = make_read(dest, 1, 1'b0);
+        queue_read(item);
+        wait_cycles(200);
+        if (item.requested)
+          bench_error("descriptor entered with the stash full");
+        victim = stash_occupant(rng.range(0, STASH_DEPTH - 1));
+        if (victim != null) begin
+          rdt_message one [$];
+          one.push_back(victim);
+          complete_messages(one);
+          wait_requested(item, 400, "held descriptor after a stash entry freed");
+        end
+        wait_drained(4000);
+        if (model.count_stash_inserts != stash_before + 1)
+          bench_error("held descriptor did not take the freed stash entry");
+      end
+      check_counter(ADDR_STASH_INSERTS, 1);
+      check_counter(ADDR_OPEN_MESSAGES, 1);
+
+      // release everything
+      complete_all_open();
+      if (!model.slots_exact)
+        bench_error("slot tracking of the collision run lost its exactness");
+      final_checks(1, 1);
+    endtask
+
+    // ==========================================================================
+    // Run 5: aging and retransmission
+    // ==========================================================================
+
+    // Send a prefix and some scattered segments, leaving the message open
+    task partial_responses(rdt_message msg, int prefix);
+      for (int s = 0; s < prefix; s++)
+        void'(send_segment(rng.chance(50), msg, s, 0));
+      for (int i = 0; i < 3; i++) begin
+        int seg = rng.range(prefix + 1, int'(msg.seg_count_m1));
+        void'(send_segment(rng.chance(50), msg, seg, 0));
+      end
+    endtask
+
+    // With sch_rtx_ready low, wait until intake has closed behind the full
+    // retransmit queue, then hold it there for a span of several epochs
+    task hold_retransmits(int span);
+      int     waited = 0;
+      int     closed = 0;
+      longint reads;
+      longint headers;
+      longint closed_epoch;
+      while (closed < 200 && waited < 8000) begin
+        @(posedge vif.core_clk);
+        waited++;
+        closed = (!vif.sch_rd_ready && cycle <= last_rtx_block + 2) ? closed + 1 : 0;
+      end
+      if (closed < 200) begin
+        bench_error("intake did not close behind the full retransmit queue");
+        return;
+      end
+      closed_epoch = model.epoch.low;
+      $display("NOTE cycle %0d: intake closed behind the full retransmit queue at epoch %0d, %0d records seen",
+               cycle, closed_epoch, retransmits_seen);
+      count_accepts(span, reads, headers);
+      if (reads != 0)
+        bench_error($sformatf("%0d descriptors accepted while the retransmit queue was full", reads));
+      if (model.epoch.low > closed_epoch + 1)
+        bench_error($sformatf("epoch advanced from %0d to %0d while the scan waited on the retransmit queue",
+                              closed_epoch, model.epoch.low));
+    endtask
+
+    task wait_all_evicted(rdt_message msgs [$], int limit);
+      int waited = 0;
+      bit open;
+      do begin
+        wait_cycles(16);
+        waited += 16;
+        open = 0;
+        foreach (msgs[i])
+          if (model.live.exists(msgs[i].key()) && model.live[msgs[i].key()] == msgs[i])
+            open = 1;
+      end while (open && waited < limit);
+      if (open)
+        bench_error($sformatf("messages still open %0d cycles after they expired", limit));
+    endtask
+
+    task run_aging();
+      rd_item     items [$];
+      rd_item     more [$];
+      rdt_message msgs [$];
+      rdt_message racers [$];
+      start_run(400, 2, 1, 0);
+      epoch_poll_on = 1;
+      wait_cycles(200);
+
+      // retransmit fields and lifetime, with headers racing the evictions
+      open_messages(24, 40, 100, items);
+      foreach (items[i]) begin
+        msgs.push_back(items[i].msg);
+        partial_responses(items[i].msg, 8 * rng.range(0, 4) + rng.range(0, 7));
+        if (i < 8)
+          racers.push_back(items[i].msg);
+      end
+      fork
+        begin
+          int n = 0;
+          while (n < 4000) begin
+            foreach (racers[i])
+              if (model.live.exists(racers[i].key()) || n % 64 == 0)
+                void'(send_segment(i[0], racers[i], 40 + (n / 8) % 60, 0));
+            wait_cycles(8);
+            n += 8;
+          end
+        end
+      join_none
+      wait_all_evicted(msgs, 6000);
+      wait_cycles(200);
+
+      // retransmit back-pressure across several epochs
+      rtx_ready_pct = 0;
+      items.delete();
+      msgs.delete();
+      open_messages(64, 2, 8, items);
+      foreach (items[i])
+        msgs.push_back(items[i].msg);
+      reads_only(3);
+      hold_retransmits(2500);
+      rtx_ready_pct = 100;
+      wait_all_evicted(msgs, 4000);
+      wait_cycles(300);
+      if (!vif.sch_rd_ready && rd_flight.size() < 2)
+        bench_error("intake did not reopen after the retransmit queue drained");
+
+      // full-rate inserts at low occupancy
+      traffic_off();
+      wait_drained(4000);
+      begin
+        longint epoch_before;
+        traffic_on(1, 100, 100);
+        wait_cycles(200);
+        epoch_before = model.epoch.low;
+        wait_cycles(6000);
+        if (model.epoch.low < epoch_before + 3)
+          bench_error($sformatf("epoch advanced %0d times in 6000 cycles of full-rate inserts",
+                                model.epoch.low - epoch_before));
+        traffic_off();
+      end
+
+      // leave a few open and let them expire
+      more.delete();
+      msgs.delete();
+      open_messages(8, 4, 16, more);
+      foreach (more[i])
+        msgs.push_back(more[i].msg);
+      wait_all_evicted(msgs, 6000);
+      stop_epoch_poll();
+      final_checks(1, 0);
+    endtask
+
+    // ==========================================================================
+    // Run 6: slot reuse
+    // ==========================================================================
+
+    task run_slot_reuse();
+      rd_item     items [$];
+      rd_item     early [$];
+      rd_item     item;
+      rdt_message victim;
+      bit         refused;
+      int         dest;
+      longint     young;
+      start_run(1500, 4, 1, 0);
+      epoch_poll_on = 1;
+      wait_cycles(200);
+
+      // Messages to be evicted later, four in each way. Everything inserted
+      // after them is stamped at least two epochs later, so that no other
+      // message can expire in the epoch of their eviction.
+      open_messages(16, 16, 16, early);
+      young = 0;
+      foreach (early[i])
+        if (early[i].msg.stamp_high + 2 > young)
+          young = early[i].msg.stamp_high + 2;
+      wait_epoch(young, 8000);
+      fill_table(560, items);
+
+      // completion, a late duplicate in flight and reinsertion into the
+      // freed slot: the new key waits for exactly that slot
+      for (int trial = 0; trial < 4; trial++) begin
+        bit [30:0] key;
+        int        last;
+        dest = find_dest(0, -1, rng.range(0, 2047));
+        if (dest < 0 || model.stash_count() < STASH_DEPTH) begin
+          bench_error("no key with every candidate and the stash full");
+          break;
+        end
+        key    = {model.peek_next_id(11'(dest)), 11'(dest)};
+        victim = null;
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          rdt_message msg = occupant(w, model.candidate(key, w));
+          if (msg != null && msg.seg_count_m1 >= 1 && msg.seg_count_m1 < 8 && msg.stamp_low >= young)
+            victim = msg;
+        end
+        if (victim == null) begin
+          trial--;
+          continue;
+        end
+        item = make_read(dest, rng.range(2, 12), 1'b0);
+        queue_read(item);
+        wait_cycles(40);
+        if (item.requested)
+          bench_error("reinsert key entered before its slot was freed");
+        last = int'(victim.seg_count_m1);
+        send_all_but_last(victim, last, 1'b0);
+        keep_planes_below(0);
+        wait_cycles(trial);
+        void'(send_segment(1'b0, victim, last, cycle + 1));
+        for (int n = 0; n < 6; n++)
+          void'(send_segment(1'b1, victim, n % (last + 1), cycle + 1 + trial));
+        void'(send_segment(1'b0, victim, 0, 0));
+        wait_requested(item, 400, "reinsert after completion");
+        if (item.requested) begin
+          wait_drained(2000);
+          if (!item.msg.located || item.msg.stash_entry >= 0)
+            bench_error("reinsert key did not take the freed slot");
+          for (int n = 0; n < 4; n++)
+            void'(send_segment(n[0], victim, n % (last + 1), 0));
+          begin
+            rdt_message one [$];
+            one.push_back(item.msg);
+            complete_messages(one);
+          end
+        end
+        wait_drained(2000);
+        if (model.live.exists(victim.key()))
+          bench_error("completed message still open in the model");
+      end
+
+      // eviction in a window kept busy by both planes, then reinsertion
+      begin
+        rdt_message old_msg;
+        int         busy_way;
+        int         found;
+        rdt_message busy [$];
+        found = 0;
+        foreach (early[i]) begin
+          rdt_message msg = early[i].msg;
+          if (found || !msg.located || msg.stash_entry >= 0)
+            continue;
+          for (int d = 0; d < 2048 && !found; d++) begin
+            bit [30:0] key;
+            bit        others_full = 1;
+            if (dest_pending.exists(d) && dest_pending[d] > 0)
+              continue;
+            key = {model.peek_next_id(11'(d)), 11'(d)};
+            if (model.live.exists(key) || model.candidate(key, msg.way) != msg.index)
+              continue;
+            // the other candidates hold younger messages, which expire later
+            for (int w = 0; w < NUM_WAYS; w++)
+              if (w != msg.way) begin
+                rdt_message other = occupant(w, model.candidate(key, w));
+                if (other == null || other.stamp_low < young)
+                  others_full = 0;
+              end
+            if (others_full) begin
+              found   = 1;
+              dest    = d;
+              old_msg = msg;
+            end
+          end
+        end
+        if (!found)
+          bench_error("no key whose only releasable candidate holds an early message");
+        else begin
+          busy_way = old_msg.way;
+          foreach (model.live[k])
+            if (model.live[k].located && model.live[k].way == busy_way && model.live[k].stamp_low >= young &&
+                model.live[k] != old_msg && model.live[k].seg_count_m1 >= 1)
+              busy.push_back(model.live[k]);
+          item = make_read(dest, 16, 1'b0);
+          queue_read(item);
+          fork
+            begin
+              int n = 0;
+              while (!item.requested && n < 12000) begin
+                rdt_message msg = busy[n % busy.size()];
+                void'(send_segment(n[0], msg, (n / busy.size()) % int'(msg.seg_count_m1), 0));
+                if (n % 16 == 0)
+                  void'(send_segment(!n[0], old_msg, (n / 16) % 12, 0));
+                keep_planes_below(4);
+                n++;
+              end
+            end
+          join_none
+          wait_requested(item, 14000, "reinsert after eviction");
+          wait_drained(4000);
+          if (item.requested) begin
+            rdt_message one [$];
+            if (!item.msg.located || item.msg.way != busy_way || item.msg.index != old_msg.index)
+              bench_error("reinsert key did not take the evicted slot");
+            else
+              $display("NOTE cycle %0d: dest %0d msg_id %0d took way %0d index %0d from evicted msg_id %0d",
+                       item.request_cycle, item.msg.dest, item.msg.msg_id, busy_way, old_msg.index, old_msg.msg_id);
+            one.push_back(item.msg);
+            complete_messages(one);
+            wait_drained(2000);
+            if (model.live.exists(item.msg.key()))
+              bench_error("message in the reused slot did not complete");
+          end
+        end
+      end
+      stop_epoch_poll();
+      complete_all_open();
+      final_checks(0, 0);
+    endtask
+
+    // ==========================================================================
+    // Run 7: output back-pressure
+    // ==========================================================================
+
+    function void set_ready(int port, int percent);
+      case (port)
+        0:       plc_ready_pct = percent;
+        1:       req_ready_pct = percent;
+        2:       cpl_ready_pct = percent;
+        default: rtx_ready_pct = percent;
+      endcase
+    endfunction
+
+    task hold_and_check(int port_index, string port, bit on_reads);
+      longint reads;
+      longint headers;
+      $display("NOTE cycle %0d: %s held low", cycle, port);
+      set_ready(port_index, 0);
+      wait_cycles(200);
+      count_accepts(200, reads, headers);
+      if (on_reads && reads != 0)
+        bench_error($sformatf("%0d descriptors accepted late in a hold of %s", reads, port));
+      if (!on_reads && headers != 0)
+        bench_error($sformatf("%0d headers accepted late in a hold of %s", headers, port));
+      if (rd_flight.size() > 64 || plane_flight[0].size() + plane_flight[1].size() > 64)
+        bench_error($sformatf("more than 64 transfers waiting behind %s", port));
+      set_ready(port_index, 100);
+      wait_cycles(100);
+    endtask
+
+    task run_backpressure();
+      rd_item     items [$];
+      rd_item     aged [$];
+      rdt_message msgs [$];
+      bit         refused;
+      start_run(500, 3, 64, 0);
+
+      // placement held: both planes fill and stop
+      open_messages(30, 20, 40, items);
+      plane_source  = 1;
+      plane_rate    = 100;
+      pool_feed     = 1;
+      duplicate_pct = 5;
+      unmatched_pct = 5;
+      foreach (items[i])
+        feed_pool(items[i].msg);
+      hold_and_check(0, "dma_plc_ready", 0);
+      traffic_off();
+      wait_drained(4000);
+
+      // request header held: intake fills and stops
+      traffic_on(1, 100, 100);
+      hold_and_check(1, "sch_req_ready", 1);
+
+      // completion record held: every header completes a message
+      hold_and_check(2, "sch_cpl_ready", 0);
+      traffic_off();
+      wait_drained(4000);
+
+      // retransmit record held across epochs
+      apply_config(run_config(300, 1, 1), refused);
+      model.settle_apply();
+      epoch_poll_on = 1;
+      wait_cycles(200);
+      rtx_ready_pct = 0;
+      open_messages(64, 2, 4, aged);
+      foreach (aged[i])
+        msgs.push_back(aged[i].msg);
+      reads_only(3);
+      hold_retransmits(1800);
+      rtx_ready_pct = 100;
+      wait_all_evicted(msgs, 4000);
+
+      // every ready toggling at random
+      plc_ready_pct = 50;
+      req_ready_pct = 50;
+      cpl_ready_pct = 50;
+      rtx_ready_pct = 50;
+      wait_cycles(2000);
+      traffic_off();
+      plc_ready_pct = 100;
+      req_ready_pct = 100;
+      cpl_ready_pct = 100;
+      rtx_ready_pct = 100;
+      stop_epoch_poll();
+      final_checks(0, 0);
+    endtask
+
+    // ==========================================================================
+    // Run 8: core reset alone
+    // ==========================================================================
+
+    task core_reset_mid_traffic(longint quiet);
+      bit [31:0] data;
+      longint    release_cycle;
+      hdr_item   first [2];
+
+      // back-pressure so that valids are held at the reset
+      traffic_on(0, 100, 100);
+      wait_cycles(800);
+      plc_ready_pct = 0;
+      cpl_ready_pct = 0;
+      req_ready_pct = 0;
+      wait_cycles(60);
+      if (!vif.dma_plc_valid)
+        bench_error("no placement descriptor waiting at the reset");
+
+      // open messages become late responses
+      if (pool.size() + recent.size() < 2)
+        abort_run("no open messages to answer late");
+      late_pool.delete();
+      foreach (pool[i])
+        late_pool.push_back(pool[i]);
+      foreach (recent[i])
+        late_pool.push_back(recent[i]);
+      pool.delete();
+      recent.delete();
+      rd_source    = 0;
+      plane_source = 2;
+      plane_rate   = 100;
+      request_core_reset();
+      plc_ready_pct = 100;
+      cpl_ready_pct = 100;
+      req_ready_pct = 100;
+
+      // register port during the reset
+      repeat (6)
+        @(posedge vif.cfg_clk);
+      expect_register(ADDR_HASH_SEED0 + 8'd1, config_word(reg_file, ADDR_HASH_SEED0 + 8'd1), "seed during core reset");
+      reg_write_word(ADDR_SCAN_INTERVAL, config_word(reg_file, ADDR_SCAN_INTERVAL));
+      reg_read_word(ADDR_STATUS, data);
+      if (!data[0])
+        bench_error($sformatf("STATUS %08h in core reset, CORE_RESET clear", data));
+      expect_register(ADDR_READS, 32'h0, "READS during core reset");
+      expect_register(ADDR_COMPLETIONS, 32'h0, "COMPLETIONS during core reset");
+      reg_read_word(ADDR_STATUS, data);
+      if (!data[4])
+        bench_error($sformatf("STATUS %08h after a counter read in reset, ZERO_READ clear", data));
+      reg_write_word(ADDR_STATUS, STATUS_ZERO_READ);
+      reg_read_word(ADDR_STATUS, data);
+      if (data[4])
+        bench_error("ZERO_READ not cleared by its write");
+      wait_cycles(40);
+
+      // headers offered on both planes at the release
+      for (int p = 0; p < 2; p++) begin
+        plane_queue[p].delete();
+        first[p] = queue_header(p[0], late_pool[p].dest, late_pool[p].msg_id, late_pool[p].seg, 0);
+      end
+      request_core_release();
+      release_cycle = core_release_cycle;
+      wait_cycles(4);
+      for (int p = 0; p < 2; p++)
+        if (!first[p].accepted || first[p].accept_cycle != release_cycle + 3)
+          bench_error($sformatf("plane %0d header not accepted in the first cycle after the reset ended (cycle %0d, accepted %0d at %0d)",
+                                p, release_cycle + 3, first[p].accepted, first[p].accept_cycle));
+
+      // late responses through the clear and the quiet period; intake stays closed
+      rd_source  = 1;
+      rd_profile = 0;
+      rd_rate    = 100;
+      // QUIET is read where the quiet period holds for any arrival of the
+      // configuration
+      wait_cycles(CLEAR_CYCLES + CONFIG_ARRIVAL + 200);
+      if (quiet > CLEAR_CYCLES + CONFIG_ARRIVAL + 400) begin
+        reg_read_word(ADDR_STATUS, data);
+        if (!data[3])
+          bench_error($sformatf("STATUS %08h inside the quiet period, QUIET clear", data));
+      end
+      while (!intake_opened && cycle < intake_open_high + 400)
+        @(posedge vif.core_clk);
+      plane_source = 1;
+      late_pool.delete();
+      wait_cycles(200);
+      reg_read_word(ADDR_STATUS, data);
+      if (data != 0)
+        bench_error($sformatf("STATUS %08h after the quiet period, expected 0", data));
+      wait_cycles(800);
+    endtask
+
+    task run_core_reset();
+      config_t cfg;
+      bit      refused;
+      start_run(1200, 2, 1, 0);
+
+      // first reset after two applies
+      core_reset_mid_traffic(quiet_shortest(reg_file));
+      check_counter(ADDR_READS, 0);
+      check_counter(ADDR_UNMATCHED, 0);
+
+      // second reset after three, with a slower scan
+      cfg = reg_file;
+      cfg.spray_stride  = 19'h1_2345;
+      cfg.timeout       = 4'd3;
+      cfg.epoch_length  = 17'd1000;
+      cfg.scan_interval = 7'd16;
+      apply_config(cfg, refused);
+      if (refused)
+        bench_error("apply with unchanged seeds refused");
+      core_reset_mid_traffic(quiet_shortest(reg_file));
+      traffic_off();
+      final_checks(0, 0);
+    endtask
+
+    // ==========================================================================
+    // Run 9: register reset alone
+    // ==========================================================================
+
+    task run_register_reset();
+      config_t   cfg;
+      config_t   live_cfg;
+      bit        refused;
+      bit [31:0] data;
+      longint    start;
+      longint    finish;
+      start_run(500, 3, 64, 0);
+      traffic_on(0, 60, 80);
+      wait_cycles(400);
+
+      // a third apply, then a register value the core has not taken
+      cfg = reg_file;
+      cfg.spray_stride = 19'h2_468B;
+      apply_config(cfg, refused);
+      live_cfg = cfg;
+      cfg.spray_stride = 19'h3_1357;
+      write_config(cfg, 1'b1);
+      check_counter(ADDR_READS, 0);
+
+      // reset with a read held through it, answered after the reset ends
+      fork
+        cfg_reset_pulse(6);
+        begin
+          reg_access(1'b0, ADDR_SPRAY_STRIDE, 32'h0, data, start, finish);
+          if (data != config_word(live_cfg, ADDR_SPRAY_STRIDE))
+            bench_error($sformatf("SPRAY_STRIDE read %08h after the register reset, core value %08h", data,
+                                  config_word(live_cfg, ADDR_SPRAY_STRIDE)));
+        end
+      join
+      reg_file = live_cfg;
+      expect_config(live_cfg, "core value after the register reset");
+      check_counter(ADDR_READS, 0);
+      check_counter(ADDR_RESPONSES, 0);
+      wait_cycles(400);
+
+      // a fourth apply, then a reset with an access in its first cycle after
+      cfg = reg_file;
+      cfg.spray_stride = 19'h5_0F0F;
+      apply_config(cfg, refused);
+      live_cfg = cfg;
+      cfg.spray_stride = 19'h0_0777;
+      cfg.scan_interval = 7'd99;
+      write_config(cfg, 1'b1);
+      cfg_reset_pulse(5);
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      reg_access(1'b0, ADDR_SPRAY_STRIDE, 32'h0, data, start, finish);
+      if (data != config_word(live_cfg, ADDR_SPRAY_STRIDE))
+        bench_error($sformatf("SPRAY_STRIDE read %08h in the first access after the register reset, core value %08h",
+                              data, config_word(live_cfg, ADDR_SPRAY_STRIDE)));
+      reg_file = live_cfg;
+      expect_config(live_cfg, "core value after the second register reset");
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after the register reset");
+      wait_cycles(400);
+
+      // the configuration path still works
+      cfg = reg_file;
+      cfg.spray_stride = 19'h6_AAAB;
+      apply_config(cfg, refused);
+      wait_cycles(600);
+      traffic_off();
+      final_checks(0, 0);
+    endtask
+
+    // ==========================================================================
+    // Run 10: register map and applies
+    // ==========================================================================
+
+    task run_register_map();
+      config_t   cfg;
+      bit        refused;
+      bit [31:0] data;
+      rd_item    items [$];
+      start_run(500, 3, 64, 1);
+
+      traffic_on(0, 60, 60);
+      wait_cycles(600);
+      check_all_counters(0);
+
+      // unchanged seeds under traffic take effect at once
+      cfg = reg_file;
+      cfg.spray_stride = 19'h1_1111;
+      apply_config(cfg, refused);
+      if (refused)
+        bench_error("apply with unchanged seeds refused");
+      wait_cycles(300);
+
+      // changed seeds with messages open: refused, nothing changes
+      open_messages(4, 20, 20, items);
+      cfg = reg_file;
+      cfg.seed[1]      = 31'h0BAD_F00D;
+      cfg.spray_stride = 19'h2_2222;
+      fork
+        apply_config(cfg, refused);
+        begin
+          wait_cycles(20);
+          while (!apply_control_written)
+            @(posedge vif.core_clk);
+          reg_write_word(ADDR_SCAN_INTERVAL, config_word(cfg, ADDR_SCAN_INTERVAL));
+          expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a write that waited for the apply");
+        end
+      join
+      if (!refused)
+        bench_error("apply with changed seeds accepted while messages were open");
+      reg_read_word(ADDR_STATUS, data);
+      if (data[2])
+        bench_error("APPLY_REFUSED not cleared by its write");
+      wait_cycles(300);
+
+      // drain everything, then the same apply is accepted and the new hash is used
+      traffic_off();
+      complete_all_open();
+      wait_drained(6000);
+      apply_config(cfg, refused);
+      if (refused)
+        bench_error("apply with changed seeds refused with no message open");
+      new_hash_check();
+
+      // seed change racing a descriptor
+      for (int trial = 0; trial < 4; trial++) begin
+        rd_item item;
+        complete_all_open();
+        wait_drained(6000);
+        cfg = reg_file;
+        cfg.seed[trial]  = cfg.seed[trial] ^ 31'h1357_9BDF;
+        cfg.spray_stride = cfg.spray_stride + 19'h1_0001;
+        item = make_read(rng.range(0, 2047), 3, 1'b0);
+        fork
+          apply_config(cfg, refused);
+          begin
+            while (!apply_control_written)
+              @(posedge vif.core_clk);
+            wait_cycles(trial * 24);
+            queue_read(item);
+          end
+        join
+        wait_requested(item, 2000, "descriptor racing a seed apply");
+        if (item.requested) begin
+          rdt_message one [$];
+          one.push_back(item.msg);
+          complete_messages(one);
+          wait_drained(2000);
+          if (model.live.exists(item.msg.key()))
+            bench_error("message inserted around a seed apply was not found by its responses");
+        end
+      end
+
+      traffic_on(0, 60, 60);
+      wait_cycles(600);
+      traffic_off();
+      final_checks(1, 1);
+      expect_register(ADDR_ID, ID_VALUE, "ID at the end");
+    endtask
+
+    // A destination whose next key lands away from the target's candidates
+    function int spare_dest(bit [30:0] target, int target_dest, int fillers [NUM_WAYS]);
+      for (int d = 0; d < 2048; d++) begin
+        bit [30:0] key  = {model.peek_next_id(11'(d)), 11'(d)};
+        bit        good = (d != target_dest) && model.slot_free(key, model.start_way);
+        foreach (fillers[w])
+          if (fillers[w] == d)
+            good = 0;
+        for (int w = 0; w < NUM_WAYS; w++)
+          if (model.candidate(key, w) == model.candidate(target, w))
+            good = 0;
+        if (good)
+          return d;
+      end
+      return 0;
+    endfunction
+
+    // Four messages placed in the four candidates of one key under the new
+    // seeds push that key into the stash
+    task new_hash_check();
+      bit [30:0] target;
+      int        target_dest;
+      int        fillers [NUM_WAYS];
+      rd_item    item;
+      longint    stash_before;
+      model.settle_apply();
+      target_dest = rng.range(0, 2047);
+      target      = {model.peek_next_id(11'(target_dest)), 11'(target_dest)};
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        fillers[w] = -1;
+        for (int d = 0; d < 2048 && fillers[w] < 0; d++) begin
+          bit [30:0] key = {model.peek_next_id(11'(d)), 11'(d)};
+          bit        used = (d == target_dest);
+          for (int v = 0; v < w; v++)
+            if (fillers[v] == d)
+              used = 1;
+          if (!used && model.candidate(key, w) == model.candidate(target, w))
+            fillers[w] = d;
+        end
+      end
+      stash_before = model.count_stash_inserts;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        // align the rotating start way with the wanted way
+        while (model.start_way != w) begin
+          item = make_read(spare_dest(target, target_dest, fillers), 1, 1'b0);
+          queue_read(item);
+          wait_requested(item, 400, "start way filler");
+        end
+        item = make_read(fillers[w], 1, 1'b0);
+        queue_read(item);
+        wait_requested(item, 400, "candidate filler");
+      end
+      if (model.free_candidates(target) != 0)
+        bench_error("new-seed candidates of the target key were not all filled");
+      item = make_read(target_dest, 1, 1'b0);
+      queue_read(item);
+      wait_requested(item, 400, "target key");
+      if (model.count_stash_inserts != stash_before + 1)
+        bench_error("model did not put the target key into the stash");
+      wait_drained(2000);
+      check_counter(ADDR_STASH_INSERTS, 1);
+    endtask
+
+    // ==========================================================================
+    // Run 11: idle
+    // ==========================================================================
+
+    task run_idle();
+      rd_item items [$];
+      longint placements_before;
+      longint records_before;
+      start_run(500, 3, 64, 0);
+      open_messages(8, 4, 20, items);
+      foreach (items[i])
+        partial_responses(items[i].msg, 2);
+      wait_drained(2000);
+      placements_before = placements_seen;
+      records_before    = completions_seen + retransmits_seen + requests_seen;
+      $display("FIGURE idle_start_ns %0.1f", $realtime);
+      wait_cycles(5000);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+      if (placements_seen != placements_before || completions_seen + retransmits_seen + requests_seen != records_before)
+        bench_error("output transfers while both planes and the scheduler were idle");
+      check_counter(ADDR_EPOCH, 0);
+      complete_all_open();
+      final_checks(1, 0);
+    endtask
+
+    function new(virtual rdt_bench_if ports, real core_clock_period, real cfg_clock_period);
+      vif              = ports;
+      core_period      = core_clock_period;
+      cfg_period       = cfg_clock_period;
+      unused_addresses = '{8'h03, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h1E, 8'h1F, 8'h20, 8'h3F, 8'h40,
+                           8'h7F, 8'h80, 8'hC4, 8'hFF};
+      vif.core_rst_n     = 1'b1;
+      vif.cfg_rst_n      = 1'b1;
+      vif.scan_en        = 1'b0;
+      vif.test_mode      = 1'b0;
+      vif.scan_in        = 8'h0;
+      vif.pln0_hdr_valid = 1'b0;
+      vif.pln0_hdr_data  = '0;
+      vif.pln1_hdr_valid = 1'b0;
+      vif.pln1_hdr_data  = '0;
+      vif.sch_rd_valid   = 1'b0;
+      vif.sch_rd_desc    = '0;
+      vif.dma_plc_ready  = 1'b1;
+      vif.sch_req_ready  = 1'b1;
+      vif.sch_cpl_ready  = 1'b1;
+      vif.sch_rtx_ready  = 1'b1;
+      vif.reg_req        = 1'b0;
+      vif.reg_write      = 1'b0;
+      vif.reg_addr       = 8'h0;
+      vif.reg_wdata      = 32'h0;
+
+      cycle                = 0;
+      cfg_cycle            = 0;
+      checks_on            = 0;
+      bench_errors         = 0;
+      core_reset_request   = 0;
+      core_release_request = 0;
+      core_release_cycle   = 0;
+      core_reset_seen      = 0;
+      intake_opened        = 0;
+      intake_open_low      = 0;
+      intake_open_high     = 0;
+      intake_open_cycle    = 0;
+      cfg_release_cycle    = 0;
+      reg_lock             = 0;
+      reg_ack_last         = 0;
+      reg_limit            = 2000;
+      rd_source            = 0;
+      rd_profile           = 0;
+      rd_rate              = 100;
+      plane_source         = 0;
+      plane_rate           = 100;
+      pool_feed            = 0;
+      duplicate_pct        = 2;
+      unmatched_pct        = 1;
+      plc_ready_pct        = 100;
+      req_ready_pct        = 100;
+      cpl_ready_pct        = 100;
+      rtx_ready_pct        = 100;
+      rd_flow_check        = 1;
+      plane_flow_check     = 1;
+      last_request_cycle   = 0;
+      last_placement_cycle = 0;
+      last_rtx_block       = 0;
+      last_req_block       = 0;
+      last_plc_block       = 0;
+      last_apply           = 0;
+      last_table_full      = 0;
+      apply_active         = 0;
+      measure_on           = 0;
+      latency_on           = 0;
+      latency_max          = 0;
+      epoch_poll_on        = 0;
+      epoch_poll_busy      = 0;
+      prev_plc_valid       = 0;
+      prev_plc_xfer        = 0;
+      prev_plc_desc        = '0;
+      prev_req_valid       = 0;
+      prev_req_xfer        = 0;
+      prev_req_hdr         = '0;
+      prev_cpl_valid       = 0;
+      prev_cpl_xfer        = 0;
+      prev_cpl_data        = '0;
+      prev_rtx_valid       = 0;
+      prev_rtx_xfer        = 0;
+      prev_rtx_data        = '0;
+      reg_file             = default_config();
+      apply_control_written  = 0;
+
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      trace = $test$plusargs("trace");
+    seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      model = new();
+      rng   = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()) * 64'h77 + 64'(test_name[0]));
+      apply_core_reset();
+      cycle_limit = 200000;
+    endfunction
+
+    task run();
+
+      case (test_name)
+        "workload":       run_workload();
+        "latency":        run_latency();
+        "reorder":        run_reorder();
+        "collisions":     run_collisions();
+        "aging":          run_aging();
+        "slot_reuse":     run_slot_reuse();
+        "backpressure":   run_backpressure();
+        "core_reset":     run_core_reset();
+        "register_reset": run_register_reset();
+        "register_map":   run_register_map();
+        "idle":           run_idle();
+        default:          bench_error($sformatf("unknown test %s", test_name));
+      endcase
+
+      $display("FIGURE cycles %0d", cycle);
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
