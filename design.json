@@ -80,9 +80,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": null,
