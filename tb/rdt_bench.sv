@@ -1602,7 +1602,7 @@ package rdt_bench_pkg;
           bench_error("no destination found whose candidates are all full");
           break;
         end
-        item = make_read(dest, rng.range(1, 3), 1'b0);
+        item = make_read(dest, rng.range(6, 12), 1'b0);
         queue_read(item);
         items.push_back(item);
         wait_requested(item, HOLD_LIMIT + 16, "stash insert with room in the stash");
@@ -1649,6 +1649,19 @@ package rdt_bench_pkg;
       check_counter(ADDR_STASH_INSERTS, 1);
       check_counter(ADDR_OPEN_MESSAGES, 1);
       $display("NOTE table filled: %0d open, stash %0d", model.open_count(), model.stash_count());
+
+      // Stash windows: every segment but the last of each stash message, on
+      // both planes, so that each entry's bitmap is set and read back
+      for (int e = 0; e < STASH_DEPTH; e++) begin
+        rdt_message msg = stash_occupant(e);
+        if (msg == null)
+          continue;
+        for (int s = 0; s < int'(msg.seg_count_m1); s++) begin
+          void'(send_segment(e[0], msg, s, 0));
+          void'(send_segment(!e[0], msg, s, 0));
+        end
+      end
+      wait_cycles(800);
 
       // A key with one free candidate is accepted while headers hit the way
       // of that candidate and slide their windows
@@ -1860,6 +1873,21 @@ package rdt_bench_pkg;
       items.delete();
       msgs.delete();
       open_messages(64, 2, 8, items);
+      // one destination with many messages, so the queued records carry
+      // message IDs with their upper bits set
+      begin
+        int busy_dest = rng.range(0, 2047);
+        rd_item same [$];
+        for (int i = 0; i < 16; i++) begin
+          rd_item item = make_read(busy_dest, rng.range(2, 8), 1'b0);
+          queue_read(item);
+          same.push_back(item);
+        end
+        foreach (same[i]) begin
+          wait_requested(same[i], 4000, "open message");
+          items.push_back(same[i]);
+        end
+      end
       foreach (items[i])
         msgs.push_back(items[i].msg);
       reads_only(3);
