@@ -1,0 +1,139 @@
+# ============================================================================
+# Makefile : rdt_tracker build flow
+# ============================================================================
+
+SHELL       := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN_JSON := design.json
+BUILD       ?= build/flow
+export FLOW_BUILD := $(BUILD)
+THREADS     := 8
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+
+DESIGN_KEY   = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
+                   v = [v] if isinstance(v, str) else v; \
+                   print(" ".join(f"{k}={x}" for k, x in v.items()) if isinstance(v, dict) else " ".join(map(str, v)))' 2>/dev/null)
+TOP         ?= $(or $(call DESIGN_KEY,top),rdt_tracker)
+RTL_FILES   ?= $(call DESIGN_KEY,files)
+RTL_INCLUDE ?= $(call DESIGN_KEY,inc)
+RTL_DEFINES ?= $(call DESIGN_KEY,defines)
+export TOP RTL_FILES RTL_INCLUDE RTL_DEFINES
+
+OPENROAD    := openroad -threads $(THREADS) -no_init -exit
+TIMED        = /usr/bin/time -f '%e' -o $(BUILD)/$(1).seconds
+
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan audit FORCE
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+pdn:          $(BUILD)/2_pdn.odb
+global-place: $(BUILD)/3_gpl.odb
+place:        $(BUILD)/3_place.odb
+
+ci-flow: $(BUILD)/3_gpl.odb
+	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_gpl.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	AUDIT_INPUT=$(BUILD)/3_gpl.odb CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl > $(BUILD)/3_gpl_audit.txt 2>&1 \
+	    || { tail -5 $(BUILD)/3_gpl_audit.txt; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and not on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+
+KIT_VIEWS := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*) $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*)
+
+$(BUILD)/cells.stamp: scripts/cell_list.tcl $(KIT_VIEWS)
+	@mkdir -p $(BUILD)/cells.new
+	tclsh scripts/cell_list.tcl $(PLATFORM)/lib/NLDM $(PLATFORM)/lef $(BUILD)/cells.new
+	@for file in dont_use.txt dont_use_reasons.txt cell_list.txt; do \
+	    cmp -s $(BUILD)/cells.new/$$file $(BUILD)/$$file || cp $(BUILD)/cells.new/$$file $(BUILD)/$$file; \
+	done
+	@touch $@
+
+$(BUILD)/dont_use.txt $(BUILD)/cell_list.txt: $(BUILD)/cells.stamp ;
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/synth.stamp: $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(BUILD)/dont_use.txt FORCE
+	$(call stamp,$(TOP) $(RTL_FILES) $(RTL_INCLUDE) $(RTL_DEFINES))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp scripts/audit_cells.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
+	$(call TIMED,1_synth) yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -30 $(BUILD)/1_synth.log; exit 1; }
+	AUDIT_INPUT=$@ AUDIT_TOP=$(TOP) CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl > $(BUILD)/1_synth_audit.txt 2>&1 \
+	    || { tail -5 $(BUILD)/1_synth_audit.txt; exit 1; }
+	@tail -3 $(BUILD)/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+OPENROAD_COMMON := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/func.sdc
+
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call TIMED,2_floorplan) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
+	    || { tail -30 $(BUILD)/2_floorplan.log; exit 1; }
+	@cat $(BUILD)/2_floorplan_util.txt
+
+$(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/2_pdn.odb: $(BUILD)/pdn.stamp
+	$(call TIMED,2_pdn) $(OPENROAD) flow/pdn.tcl > $(BUILD)/2_pdn.log 2>&1 \
+	    || { tail -30 $(BUILD)/2_pdn.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(BUILD)/gpl.stamp: $(BUILD)/2_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_gpl.odb: $(BUILD)/gpl.stamp
+	$(call TIMED,3_gpl) $(OPENROAD) flow/global_place.tcl > $(BUILD)/3_gpl.log 2>&1 \
+	    || { grep -E '^FAIL|ERROR' $(BUILD)/3_gpl.log | head -40; exit 1; }
+	@cat $(BUILD)/3_gpl_util.txt
+	@grep '^mode' $(BUILD)/3_gpl_timing.txt
+
+$(BUILD)/place.stamp: $(BUILD)/3_gpl.odb flow/detail_place.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	$(call TIMED,3_place) $(OPENROAD) flow/detail_place.tcl > $(BUILD)/3_place.log 2>&1 \
+	    || { tail -30 $(BUILD)/3_place.log; exit 1; }
+	AUDIT_INPUT=$@ CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl > $(BUILD)/3_place_audit.txt 2>&1 \
+	    || { tail -5 $(BUILD)/3_place_audit.txt; exit 1; }
+	@cat $(BUILD)/3_place_util.txt
+	@grep '^mode' $(BUILD)/3_place_timing.txt
+
+# ----------------------------------------------------------------------------
+# Checks on demand
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/3_place.odb
+	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_place.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+audit: $(BUILD)/3_place.odb
+	AUDIT_INPUT=$(BUILD)/3_place.odb CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl

@@ -1,0 +1,247 @@
+# ============================================================================
+# common.tcl : shared OpenROAD steps for the flow stages
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Timing groups on output pins in the ASAP7 Liberty, and LEF-only cells
+suppress_message STA 1212
+suppress_message ORD 2011
+
+proc read_timing_views {} {
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+proc read_dont_use {} {
+    set channel [open $::dont_use_file r]
+    set cells [split [string trim [read $channel]] \n]
+    close $channel
+    return $cells
+}
+
+# Run-time copies of the cell LEFs leave out every cell off the list, so no
+# tool can place one. Without FILLERxp5 the detailed placer also sees that
+# no single-site filler exists and leaves no single-site gap.
+proc approved_lef {path} {
+    set removed [read_dont_use]
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set kept {}
+    set skip 0
+    foreach line [split $text \n] {
+        if {[regexp {^MACRO\s+(\S+)} $line -> name] && $name in $removed} {
+            set skip 1
+            set ending "END $name"
+        }
+        if {!$skip} {
+            lappend kept $line
+        } elseif {[string trim $line] eq $ending} {
+            set skip 0
+        }
+    }
+    file mkdir $::build_dir/lef
+    set copy $::build_dir/lef/[file tail $path]
+    set channel [open $copy w]
+    puts $channel [join $kept \n]
+    close $channel
+    return $copy
+}
+
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef [approved_lef $lef]
+    }
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+}
+
+proc apply_dont_use {} {
+    set cells [read_dont_use]
+    set found [get_lib_cells -quiet $cells]
+    if {![llength $found]} {
+        error "no cell of $::dont_use_file is loaded"
+    }
+    set_dont_use $found
+    set_dont_use [get_lib_cells -quiet $::flow_dont_use]
+}
+
+proc read_flow_constraints {} {
+    read_sdc constraints/flow.sdc
+    source $::platform_dir/setRC.tcl
+    apply_dont_use
+}
+
+proc open_stage {odb} {
+    read_db $odb
+    read_timing_views
+    read_flow_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Macros by master and instance name, never by full path
+proc find_macro {master suffix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $master && [string match *$suffix $name]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master ending in $suffix, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_insts {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Cell and macro area over the core, taps and fill left out
+proc utilization {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] eq "CORE"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list [expr {($cells + $macros) / $core_area}] $cells $macros $core_area]
+}
+
+proc report_utilization {file} {
+    lassign [utilization] ratio cells macros core_area
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set channel [open $file w]
+    puts $channel [format "die_um          %.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
+    puts $channel [format "core_area_um2   %.1f" $core_area]
+    puts $channel [format "cell_area_um2   %.1f" $cells]
+    puts $channel [format "macro_area_um2  %.1f" $macros]
+    puts $channel [format "utilization_pct %.2f" [expr {100.0 * $ratio}]]
+    close $channel
+    puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+        [expr {100.0 * $ratio}] $cells $macros $core_area]
+}
+
+# Setup timing in functional mode and with the test inputs free
+proc report_placed_timing {file} {
+    estimate_parasitics -placement
+    set channel [open $file w]
+    close $channel
+    foreach {label value} {func 0 flow free} {
+        if {$value ne "free"} {
+            set_case_analysis $value [get_ports {scan_en test_mode}]
+        }
+        set wns [sta::worst_slack -max]
+        set tns [sta::total_negative_slack -max]
+        puts [format "%-4s setup WNS %.1f ps TNS %.1f ps" $label $wns $tns]
+        utl::redirectFileAppendBegin $file
+        puts [format "mode %s: setup WNS %.1f ps, TNS %.1f ps" $label $wns $tns]
+        report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1
+        report_tns
+        report_wns
+        utl::redirectFileEnd
+        if {$value ne "free"} {
+            unset_case_analysis [get_ports {scan_en test_mode}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins by edge, placed against the macros
+# ----------------------------------------------------------------------------
+
+proc ports {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set type [$bterm getSigType]
+            if {[string match $pattern [$bterm getName]] && $type ne "POWER" && $type ne "GROUND"} {
+                lappend found [$bterm getName]
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "no port matches $patterns"
+    }
+    return $found
+}
+
+proc place_io {} {
+    global pin_layer core_margin
+    set block  [ord::get_db_block]
+    set die_x1 [microns [[$block getDieArea] xMax]]
+    set die_y1 [microns [[$block getDieArea] yMax]]
+    set middle [expr {$die_y1 / 2.0}]
+    set match_x0 [microns [[[find_macro fakeram_256x64 u_way0.u_ram] getBBox] xMax]]
+    set match_x1 [microns [[[find_macro fakeram_256x128 u_win0.u_ram] getBBox] xMin]]
+    set ctx_y0   [microns [[[find_macro fakeram7_2048x39 u_ctx.u_ram] getBBox] yMin]]
+
+    # Clock root in the middle of the west edge
+    place_pin -pin_name core_clk -layer [dict get $pin_layer west] \
+        -location [list 0 $middle] -pin_size {0.064 0.064} -force_to_die_boundary
+
+    # West: plane 1 above the clock, plane 0 below it
+    set_io_pin_constraint -pin_names [ports {pln1_*}] \
+        -region [format "left:%.2f-%.2f" [expr {$middle + 2.0}] [expr {$die_y1 - $core_margin}]]
+    set_io_pin_constraint -pin_names [ports {core_rst_n}] \
+        -region [format "left:%.2f-%.2f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
+    set_io_pin_constraint -pin_names [ports {pln0_*}] \
+        -region [format "left:%.2f-%.2f" $core_margin [expr {$middle - 2.0}]]
+
+    # East: placement descriptors under the context table
+    set_io_pin_constraint -pin_names [ports {dma_*}] \
+        -region [format "right:%.2f-%.2f" $core_margin $ctx_y0]
+
+    # North: scheduler interfaces in data-flow order, each on its share
+    set groups {sch_rd_* sch_req_* sch_cpl_* sch_rtx_*}
+    set total 0
+    foreach group $groups {
+        incr total [llength [ports $group]]
+    }
+    set x $core_margin
+    set span [expr {$die_x1 - 2.0 * $core_margin}]
+    foreach group $groups {
+        set share [expr {$span * [llength [ports $group]] / $total}]
+        set_io_pin_constraint -pin_names [ports $group] \
+            -region [format "top:%.2f-%.2f" $x [expr {$x + $share}]]
+        set x [expr {$x + $share}]
+    }
+
+    # South: register port under the match region, then scan and test
+    set_io_pin_constraint -pin_names [ports {reg_* cfg_*}] \
+        -region [format "bottom:%.2f-%.2f" $match_x0 $match_x1]
+    set_io_pin_constraint -pin_names [ports {scan_* test_mode}] \
+        -region [format "bottom:%.2f-%.2f" $match_x1 [expr {$die_x1 - $core_margin}]]
+
+    place_pins -hor_layers [dict get $pin_layer west] -ver_layers [dict get $pin_layer north] \
+        -min_distance 2 -min_distance_in_tracks
+}

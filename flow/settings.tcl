@@ -1,0 +1,136 @@
+# ============================================================================
+# settings.tcl : flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform and views
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set top          rdt_tracker
+set threads      8
+
+# LVT comes first because it gives the flops and clock buffers.
+set vt_order     {L R SL}
+set vt_names     {L LVT R RVT SL SLVT}
+
+proc corner_libs {corner} {
+    global lib_dir vt_order vt_names
+    set files {}
+    foreach vt $vt_order {
+        set name [dict get $vt_names $vt]
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+set slow_libs    [corner_libs SS]
+set flop_lib     $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+set macro_names  {fakeram_256x64 fakeram_256x128 fakeram7_2048x39}
+set macro_libs   {}
+set macro_lefs   {}
+foreach macro $macro_names {
+    lappend macro_libs $lib_dir/$macro.lib
+    lappend macro_lefs $lef_dir/$macro.lef
+}
+
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs    {}
+foreach vt $vt_order {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set dont_use_file $build_dir/dont_use.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps   1250
+set clock_gate_cell   ICGx2_ASAP7_75t_R
+set clock_gate_min    3
+set tie_high          {TIEHIx1_ASAP7_75t_L H}
+set tie_low           {TIELOx1_ASAP7_75t_L L}
+set pass_buffer       {BUFx2_ASAP7_75t_L A Y}
+set abc_driver        BUFx2_ASAP7_75t_R
+set abc_load_ff       4.0
+
+# DFFHQx4 has no scan twin, so it is kept out of synthesis. This is a choice
+# of the flow and not part of the cell-list rule.
+set flow_dont_use     {DFFHQx4_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site             asap7sc7p5t
+set site_width       0.054
+set row_snap         0.27
+set start_util       0.53
+set aspect           1.5
+set core_margin      2.16
+set macro_y_grid     0.048
+set channel_min      14.0
+set update_channel   40.0
+set east_channel     16.0
+set match_min        20.0
+set macro_halo       2.0
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Each flop becomes its scan twin before placement
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+
+# Pin layers by edge
+set pin_layer {west M6 east M6 north M5 south M5}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.3
+set sram_m5_pitch    2.16
+set sram_m5_offset   0.4
+set m8_width         1.6
+set m8_spacing       2.0
+set m8_pitch         10.8
+set m8_offset        2.0
+set m9_width         1.6
+set m9_spacing       2.0
+set m9_pitch         10.8
+set m9_offset        2.0
+
+# V6 cuts need 45 nm spacing and the M8/M9 vias a wider pitch than pdngen
+# picks by default.
+set m5_m8_cut_pitch  {0.34 0.08}
+set m8_m9_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set power_layers     {M8 M9}
+set place_density    0.65
