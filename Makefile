@@ -25,6 +25,16 @@ TIMED        = /usr/bin/time -f '%e' -o $(BUILD)/$(1).seconds
 
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
+
+# Checks run at every landing
+.PHONY: ci test
+ci:
+	scripts/ci.sh
+
+# Bench, coverage and mutants under sign-off
+test:
+	signoff run signoff/rdt_tracker.toml --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 .PHONY: synth floorplan pdn global-place place ci-flow check-floorplan audit FORCE
 
