@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. index.rst : table of flow runs
+.. ===========================================================================
+
+====================
+Lungfish-RDT: Runs
+====================
+
+1. Runs
+=======
+
+Each run that decided something is listed in the table below, with the
+commits of the RTL and of the flow scripts that it used. Timing is setup in
+the ``func`` mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+40 ps of uncertainty. Hold, overflow and DRC are blank where the run did not
+reach the stage that measures them. Area is the standard-cell area without
+macros.
+
+===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
+Run   RTL          Flow         Stage reached    WNS (ps) TNS (ps) Hold   Overflow  DRC   Area (um2)
+===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
+r01   ``f785c53``  before       Detailed place.  +21.9    0                               9,128
+                   ``c22b602``
+r02   ``569f811``  ``c22b602``  Detailed place.  +26.4    0                               7,405
+===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
+
+Clocks are ideal in both runs, so the slack leaves out skew and the macro
+clock lead. The records are given in the table below.
+
+====== =========================== ===========================================
+Run    Record                      Decision
+====== =========================== ===========================================
+r01    ``r01_first_synthesis.rst`` First full-size synthesis and placement at
+                                   ``STASH_DEPTH`` = 32, and the cost of one
+                                   stash entry
+r02    ``r02_stash_depth.rst``     ``STASH_DEPTH`` = 18; placed timing of the
+                                   trial netlist
+====== =========================== ===========================================
