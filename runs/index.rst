@@ -22,6 +22,7 @@ Run   RTL          Flow         Stage reached    WNS (ps) TNS (ps) Hold   Overfl
 r01   ``f785c53``  before       Detailed place.  +21.9    0                               9,128
                    ``c22b602``
 r02   ``569f811``  ``c22b602``  Detailed place.  +26.4    0                               7,405
+r03   ``569f811``  ``300775e``  Global place.    +26.2    0                               7,404
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in both runs, so the slack leaves out skew and the macro
@@ -35,4 +36,8 @@ r01    ``r01_first_synthesis.rst`` First full-size synthesis and placement at
                                    stash entry
 r02    ``r02_stash_depth.rst``     ``STASH_DEPTH`` = 18; placed timing of the
                                    trial netlist
+r03    this table                  ``.ci/run`` in a fresh clone of ``300775e``
+                                   repeats r02 through global placement
+                                   exactly (WNS +26.2 ps, utilization 53.87%)
+                                   and passes in 21 minutes
 ====== =========================== ===========================================
