@@ -49,7 +49,7 @@ The findings are given in the table below. Runs set in code type, such as
      - Valid bits are sampled with the read in S0 and must be set in both S0
        and S2 (Specification, section 3.2).
      - ``slot_reuse`` run, pipeline model
-     - Open, fixed in the plan, covered once run
+     - Bench part closed: ``slot_reuse`` passes at ``1c466b5``. Pipeline model not yet run
    * - DR-02
      - The stash and the candidates in ways 0, 1 and 3 are full and way 2 is
        free, but the header in S4 hit way 2. The old rule kept inserts out of
@@ -60,7 +60,7 @@ The findings are given in the table below. Runs set in code type, such as
        a full buffer holds response issue (Specification, sections 3.1 and
        3.2).
      - ``collisions`` run with this occupancy, pipeline model
-     - Open, fixed in the plan, covered once run
+     - Bench part closed: ``collisions`` passes at ``1c466b5``. Pipeline model not yet run
    * - DR-03
      - The retransmit record of an eviction needed a window read, and the
        frame had no phase for it.
@@ -68,7 +68,7 @@ The findings are given in the table below. Runs set in code type, such as
      - The record carries the window base as the restart point
        (Specification, section 4).
      - ``aging`` run, which checks the fields of each retransmit record
-     - Open, fixed in the plan, covered once run
+     - Closed: ``aging`` passes at ``1c466b5``
    * - DR-04
      - Counted from handshake to handshake the latency is 7 or 8 cycles, and
        a placement FIFO without a bypass gives 9.
@@ -77,7 +77,7 @@ The findings are given in the table below. Runs set in code type, such as
        and S5 loads the output register directly when the FIFO is empty
        (Specification, section 3.2).
      - ``latency`` run, ``placement_latency_cycles``
-     - Open, fixed in the plan, covered once run
+     - Closed: ``latency`` gives 8 cycles at ``1c466b5``
    * - DR-05
      - With a timeout of 15 epochs, an eviction deferred at the only visit
        that reads age 15 is next seen at age 0, and five epochs of retransmit
@@ -91,7 +91,7 @@ The findings are given in the table below. Runs set in code type, such as
        (Interface, section 5.1).
      - ``aging`` run with retransmit back-pressure across several epochs and
        with evictions blocked by headers in flight, pipeline model
-     - Open, fixed in the plan, covered once run
+     - Bench part closed: ``aging`` passes at ``1c466b5``. Pipeline model not yet run
    * - DR-06
      - An eviction freed the valid bit at once, but its row clear waited for
        a free phase B in its window. A message inserted into the slot read
@@ -101,7 +101,7 @@ The findings are given in the table below. Runs set in code type, such as
        record, in one phase B cycle (Specification, section 4).
      - ``slot_reuse`` run, evicting in a window kept busy by the other plane
        and reinserting into the slot
-     - Open, fixed in the plan, covered once run
+     - Closed: ``slot_reuse`` passes at ``1c466b5``
    * - DR-07
      - With ``sch_req_ready`` low for 100 cycles, about 50 descriptors took
        message IDs and entries whose request headers could not be sent.
@@ -110,7 +110,7 @@ The findings are given in the table below. Runs set in code type, such as
        descriptor in flight, and evictions wait for retransmit room
        (Specification, sections 3.3 and 4).
      - ``backpressure`` run, with each ready held low in turn
-     - Open, fixed in the plan, covered once run
+     - Closed: ``backpressure`` passes at ``1c466b5``
    * - DR-08
      - A placement register held by back-pressure behind a closed gate kept
        ``dma_plc_valid`` high through a core reset, and gated valid bits
@@ -122,7 +122,7 @@ The findings are given in the table below. Runs set in code type, such as
        (Specification, section 2.2).
      - ``core_reset`` run with output back-pressure, four-state reset
        simulation
-     - Open, fixed in the plan, covered once run
+     - Bench part closed: ``core_reset`` passes at ``1c466b5``. Four-state reset simulation not yet run
    * - DR-09
      - After a core reset, the fourth new read to a destination reused
        message ID 3 while a late response for the old message 3 was still in
@@ -134,7 +134,7 @@ The findings are given in the table below. Runs set in code type, such as
        and the receive pipeline reset with ``core_rst_n`` (Specification,
        section 5.3, Integration Notes, section 1.2).
      - ``core_reset`` run with late responses injected after the reset
-     - Open, fixed in the plan, covered once run
+     - Closed: ``core_reset`` passes at ``1c466b5``
    * - DR-10
      - With a toggle crossing, a core reset after an even number of applies
        left the core's last toggle equal to the register side's, so no
@@ -146,7 +146,7 @@ The findings are given in the table below. Runs set in code type, such as
        core's live values (Specification, sections 5.2 and 5.3).
      - ``core_reset`` and ``cfg_reset`` runs, each after even and odd numbers
        of applies, with read-back
-     - Open, fixed in the plan, covered once run
+     - Closed: ``register_reset`` passes at ``1c466b5``
    * - DR-11
      - A descriptor was hashed with the old seeds in I2 while the core saw an
        empty table and applied new seeds, so its entry could not be found.
@@ -157,13 +157,13 @@ The findings are given in the table below. Runs set in code type, such as
        an empty table and stash. An apply with unchanged seeds takes effect
        at once (Specification, section 5.1).
      - ``registers`` run with applies during traffic
-     - Open, fixed in the plan, covered once run
+     - Closed: ``register_map`` passes at ``1c466b5``
    * - DR-12
      - A segment offset beyond the message length had no discard reason.
      - Minor
      - The reason ``beyond_length`` (Interface, section 3.4).
      - ``reorder`` run
-     - Open, fixed in the plan, covered once run
+     - Closed: ``reorder`` passes at ``1c466b5``
    * - DR-13
      - At low occupancy with inserts at the full rate, an insert search in
        fixed order puts each new message in the first way, which then has no
@@ -173,7 +173,7 @@ The findings are given in the table below. Runs set in code type, such as
        waited 64 frames takes one frame of response issue hold
        (Specification, sections 3.3 and 4).
      - ``aging`` run at low occupancy with inserts at the full rate
-     - Open, fixed in the plan, covered once run
+     - Closed: ``aging`` passes at ``1c466b5``
    * - DR-14
      - The S4 result had to reach 32 stash entries spread over the match
        region, up to 150 um away across the window pair. That takes about
@@ -184,7 +184,7 @@ The findings are given in the table below. Runs set in code type, such as
        matches are registered in S3 (Specification, sections 3.2 and 7.2).
      - Placed timing at the slow corner of the first netlist after global
        placement, then sign-off slack
-     - Open, fixed in the plan, covered once run
+     - Placement part closed: run r02 has +26.4 ps of setup slack with the stash bitmaps in the update channel. Sign-off slack open
    * - DR-15
      - Macro hold needs 63 ps at the fast corner, and a clock lead set at the
        slow corner shrinks there. About 900 macro inputs are driven straight
@@ -212,7 +212,7 @@ The findings are given in the table below. Runs set in code type, such as
      - The outline is sized from the first synthesis, estimated at about
        155 x 232 um (Specification, section 7.1).
      - Utilization script on the first netlist
-     - Open, fixed in the plan, covered once run
+     - Closed: run r02, 52.97% at the floorplan in 157.8 x 236.8 um
    * - DR-18
      - The channel beside the context table was 6 um, too narrow for taps in
        every row.
@@ -220,7 +220,7 @@ The findings are given in the table below. Runs set in code type, such as
      - Every channel beside a macro is at least 14 um wide (Specification,
        section 7.2).
      - Floorplan rule script, sign-off placement check of the taps
-     - Open, fixed in the plan, covered once run
+     - Placement part closed: the floorplan rule script and the early sign-off tap check pass on run r03. Final layout open
    * - DR-19
      - The key was taken as 27 bits, although destination and message ID
        make 31, and the stash entry cost was set below its real size of
@@ -229,7 +229,7 @@ The findings are given in the table below. Runs set in code type, such as
      - 31-bit compares throughout, and the estimates derived again
        (Specification, sections 6.2, 10 and 12).
      - Sign-off size check on the first synthesis
-     - Open, fixed in the plan, covered once run
+     - Closed: sign-off size passes on the synthesized netlist of ``569f811`` (47,025 cells, 42,629 counted)
    * - DR-20
      - The scheduler outputs were said to have 78 ps left once the insertion
        delay was counted.
