@@ -36,11 +36,9 @@ module rdt_intake
   input  logic [7:0]       stash_free_index,
 
   // Insert
-  output logic             insert_request,
   output logic [1:0]       insert_way,
   output logic [7:0]       insert_index,
   output entry_t           insert_row,
-  input  logic             insert_yield,
   output logic             insert_write,
   output logic             stash_insert,
   output logic             insert_done,
@@ -63,14 +61,19 @@ module rdt_intake
   logic              open_next;
   logic              push;
   logic              pop;
+  logic              leaving;
   logic [1:0]        count_next;
   logic              pushed_place;
   logic [46:0]       pushed_reserved;
   logic [80:0]       head;
 
-  // Lookup stage, I1 and I2
+  // Read and lookup stage
+  logic              read;
+  logic              read_pending;
+  logic              request_room;
   logic              lookup_valid;
-  logic              lookup_fresh;
+  logic              lookup_try;
+  logic              lookup_advance;
   logic [10:0]       lookup_dest;
   logic [11:0]       lookup_handle;
   logic [9:0]        lookup_length;
@@ -104,7 +107,12 @@ module rdt_intake
   assign push       = sch_rd_valid && ready;
   assign count_next = count + 2'(push) - 2'(pop);
   assign open_next  = !init_busy && !quiet && !rtx_wait;
-  assign ready_next = count_next != 2'd2 && open_next;
+
+  // A head read in phase A leaves in the next phase B for certain once the
+  // lookup stage is empty or its descriptor moves on, so its place is
+  // offered again in that cycle
+  assign leaving    = read && (!lookup_valid || lookup_advance);
+  assign ready_next = (count_next != 2'd2 || leaving) && open_next;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -152,44 +160,20 @@ module rdt_intake
   // I0 context read
   // --------------------------------------------------------------------------
 
-  logic lookup_try;
-  logic lookup_advance;
-  logic lookup_free;
-  logic request_room;
+  // The head is read in every open phase A, also while the lookup stage
+  // tries its descriptor, because that try is decided too late to gate the
+  // read. Only a descriptor in the lookup stage is counted, as a write is
+  // never pending in phase A.
+  assign request_room = req_free >= 4'd1 + 4'(lookup_valid);
 
-  // A waiting descriptor is sure to move on when a stash entry is free, so
-  // the next read need not wait for the insert choice. With the stash full
-  // it waits, which keeps the hash and valid reads off the read path.
-  assign request_room = req_free >= 4'd1 + 4'(lookup_valid) + 4'(write_valid);
-  assign lookup_free  = !lookup_valid || (!write_valid && stash_free_found);
-
-  assign pop = !rst && !phase_b && count != 2'd0 && lookup_free && request_room
-            && !apply_hold && !rtx_wait && !init_busy && !quiet;
+  assign read = !rst && !phase_b && count != 2'd0 && request_room
+             && !apply_hold && !rtx_wait && !init_busy && !quiet;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      lookup_valid <= 1'b0;
-      lookup_fresh <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
-      if (pop) begin
-        lookup_valid <= 1'b1;
-        lookup_fresh <= 1'b1;
-      end else if (lookup_advance) begin
-        lookup_valid <= 1'b0;
-      end
-
-      if (phase_b) begin
-        lookup_fresh <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (pop) begin
-      lookup_dest   <= head[10:0];
-      lookup_handle <= head[22:11];
-      lookup_length <= head[32:23];
-      lookup_remote <= head[80:33];
+      read_pending <= read;
     end
   end
 
@@ -197,13 +181,31 @@ module rdt_intake
   // I1 context capture
   // --------------------------------------------------------------------------
 
-  // A descriptor right behind another to the same destination read the
-  // context before that one was written, so it takes the write register. The
-  // choice is made here, because every try in I2 reloads the write register
-  // and a retry must not read its own update.
+  // The head leaves the buffer at the end of phase B if the lookup stage is
+  // empty by then. A descriptor that found its candidates and the stash full
+  // keeps the stage, and the head is read again in the next frame.
+  assign pop = !rst && phase_b && read_pending && !lookup_valid;
+
   always_ff @(posedge unit_clk) begin
-    if (phase_b && lookup_fresh) begin
-      context_read <= (context_written && write_dest == lookup_dest) ? write_context : ram_rdata;
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else if (pop) begin
+      lookup_valid <= 1'b1;
+    end else if (lookup_advance) begin
+      lookup_valid <= 1'b0;
+    end
+  end
+
+  // A descriptor read in the frame of its predecessor's try misses that
+  // context write, so it takes the write register when the destinations
+  // match. Otherwise the write register equals the macro row it holds.
+  always_ff @(posedge unit_clk) begin
+    if (pop) begin
+      lookup_dest   <= head[10:0];
+      lookup_handle <= head[22:11];
+      lookup_length <= head[32:23];
+      lookup_remote <= head[80:33];
+      context_read  <= (context_written && write_dest == head[10:0]) ? write_context : ram_rdata;
     end
   end
 
@@ -227,7 +229,7 @@ module rdt_intake
     end
   end
 
-  assign lookup_try     = !phase_b && lookup_valid && !lookup_fresh && !write_valid;
+  assign lookup_try     = !phase_b && lookup_valid;
   assign lookup_advance = lookup_try && (candidate_found || stash_free_found);
 
   always_ff @(posedge unit_clk) begin
@@ -281,11 +283,10 @@ module rdt_intake
     end
   end
 
-  assign insert_request = phase_b && write_valid && write_to_way;
-  assign insert_row     = write_row;
-  assign insert_write   = insert_request && !insert_yield;
-  assign stash_insert   = phase_b && write_valid && !write_to_way;
-  assign insert_done    = insert_write || stash_insert;
+  assign insert_row   = write_row;
+  assign insert_write = phase_b && write_valid && write_to_way;
+  assign stash_insert = phase_b && write_valid && !write_to_way;
+  assign insert_done  = phase_b && write_valid;
 
   assign req_push = insert_done;
   assign req_data = write_request;
@@ -303,7 +304,7 @@ module rdt_intake
     ram_wdata   = write_context;
     init_grant  = 1'b0;
 
-    if (pop) begin
+    if (read) begin
       ram_enable = 1'b1;
     end else if (insert_done) begin
       ram_enable  = 1'b1;
@@ -332,7 +333,7 @@ module rdt_intake
   // Status
   // --------------------------------------------------------------------------
 
-  assign drained = !lookup_valid && !write_valid;
+  assign drained = !read_pending && !lookup_valid && !write_valid;
   assign busy    = count != 2'd0 || lookup_valid || write_valid || ev_read || ready != ready_next;
 
 endmodule

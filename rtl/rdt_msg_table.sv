@@ -81,8 +81,8 @@ module rdt_msg_table
   // --------------------------------------------------------------------------
 
   // Phase A: lookup, else a starved scan read. Phase B: insert, base write,
-  // then scan read. The window unit has already ranked inserts against
-  // buffered base writes.
+  // then scan read. The window unit keeps base writes out of the insert's
+  // way.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       ram_enable[way]  = 1'b0;

@@ -21,7 +21,7 @@ module rdt_rsp_match
   // Issue holds
   input  logic [3:0]       plc_free,
   input  logic [2:0]       completion_room,
-  input  logic             buffer_full,
+  input  logic [2:0]       buffer_free,
   input  logic             aging_hold,
   input  logic             apply_hold,
 
@@ -151,12 +151,12 @@ module rdt_rsp_match
   assign header = head[plane];
 
   // Headers in S2 and S4 have yet to push their records, and any of them
-  // may complete its message
+  // may complete its message or leave a base write in the buffer
   assign in_flight = 3'd1 + 3'(s1_valid) + 3'(s4_valid);
-  assign room      = plc_free >= 4'(in_flight) && completion_room >= in_flight;
+  assign room      = plc_free >= 4'(in_flight) && completion_room >= in_flight && buffer_free >= in_flight;
 
   assign issue = !rst && !phase_b && (waiting[0] || waiting[1]) && room
-              && !buffer_full && !aging_hold && !apply_hold;
+              && !aging_hold && !apply_hold;
 
   assign issue_key = header[30:0];
 

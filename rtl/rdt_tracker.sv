@@ -107,7 +107,7 @@ module rdt_tracker
   logic                   s5_valid;
   logic                   s5_hit;
   slot_t                  s5_slot;
-  logic                   buffer_full;
+  logic [2:0]             buffer_free;
   logic                   buffer_empty;
   logic [3:0]             base_write;
   logic [3:0][7:0]        base_index;
@@ -125,11 +125,9 @@ module rdt_tracker
   logic                   candidate_found;
   logic                   stash_free_found;
   logic [7:0]             stash_free_index;
-  logic                   insert_request;
   logic [1:0]             insert_way;
   logic [7:0]             insert_index;
   entry_t                 insert_row;
-  logic                   insert_yield;
   logic                   insert_write;
   logic                   stash_insert;
   logic                   insert_done;
@@ -223,7 +221,9 @@ module rdt_tracker
   // ==========================================================================
 
   // Each gate opens while its unit has work and throughout a reset, so that
-  // the synchronous resets reach every register
+  // the synchronous resets reach every register. The input units open while
+  // their ready is high, because a gate enabled from an input port would put
+  // logic ahead of the port's capture register.
   logic match_enable;
   logic stash_enable;
   logic window_enable;
@@ -233,12 +233,12 @@ module rdt_tracker
   logic init_enable;
   logic place_enable;
 
-  assign match_enable  = core_rst || pln0_hdr_valid || pln1_hdr_valid || match_busy;
+  assign match_enable  = core_rst || pln0_hdr_ready || pln1_hdr_ready || match_busy;
   assign stash_enable  = core_rst || issue || s1_valid || s3_valid || s5_valid || stash_insert
                       || (evict_free && evict_slot.stash);
   assign window_enable = core_rst || window_busy_unit;
   assign table_enable  = core_rst || table_busy;
-  assign intake_enable = core_rst || sch_rd_valid || intake_busy;
+  assign intake_enable = core_rst || sch_rd_ready || intake_busy;
   assign aging_enable  = core_rst || aging_busy;
   assign init_enable   = core_rst || init_busy_unit;
   assign place_enable  = core_rst || plc_push || cpl_push || req_push || rtx_push
@@ -373,11 +373,9 @@ module rdt_tracker
     .candidate_found  (candidate_found),
     .stash_free_found (stash_free_found),
     .stash_free_index (stash_free_index),
-    .insert_request   (insert_request),
     .insert_way       (insert_way),
     .insert_index     (insert_index),
     .insert_row       (insert_row),
-    .insert_yield     (insert_yield),
     .insert_write     (insert_write),
     .stash_insert     (stash_insert),
     .insert_done      (insert_done),
@@ -432,47 +430,47 @@ module rdt_tracker
   // ==========================================================================
 
   rdt_rsp_match u_match (
-    .clk            (match_clk),
-    .rst            (core_rst),
-    .phase_b        (phase_b),
-    .pln0_hdr_valid (pln0_hdr_valid),
-    .pln0_hdr_data  (pln0_hdr_data),
-    .pln0_hdr_ready (pln0_hdr_ready),
-    .pln1_hdr_valid (pln1_hdr_valid),
-    .pln1_hdr_data  (pln1_hdr_data),
-    .pln1_hdr_ready (pln1_hdr_ready),
-    .cfg_seed       (cfg_seed),
+    .clk             (match_clk),
+    .rst             (core_rst),
+    .phase_b         (phase_b),
+    .pln0_hdr_valid  (pln0_hdr_valid),
+    .pln0_hdr_data   (pln0_hdr_data),
+    .pln0_hdr_ready  (pln0_hdr_ready),
+    .pln1_hdr_valid  (pln1_hdr_valid),
+    .pln1_hdr_data   (pln1_hdr_data),
+    .pln1_hdr_ready  (pln1_hdr_ready),
+    .cfg_seed        (cfg_seed),
     .plc_free        (plc_free),
     .completion_room (completion_room),
-    .buffer_full    (buffer_full),
-    .aging_hold     (aging_hold),
-    .apply_hold     (apply_hold),
-    .issue          (issue),
-    .issue_key      (issue_key),
-    .issue_index    (issue_index),
-    .lookup_valid   (read_valid),
-    .s1_valid       (s1_valid),
-    .s1_index       (s1_index),
-    .way_rdata      (way_rdata),
-    .complete_free  (complete_free),
-    .complete_slot  (complete_slot),
-    .evict_free     (evict_free),
-    .evict_slot     (evict_slot),
-    .stash_found    (stash_found),
-    .stash_live     (stash_live),
-    .stash_index    (stash_found_index),
-    .stash_entry    (stash_found_entry),
-    .s2_valid       (s2_valid),
-    .s2_hit         (s2_hit),
-    .s2_way_hit     (s2_way_hit),
-    .s2_stash_hit   (s2_stash_hit),
-    .s2_slot        (s2_slot),
-    .s2_entry       (s2_entry),
-    .s2_plane       (s2_plane),
-    .s2_seg_offset  (s2_seg_offset),
-    .s2_meta        (s2_meta),
-    .ev_response    (ev_response),
-    .busy           (match_busy)
+    .buffer_free     (buffer_free),
+    .aging_hold      (aging_hold),
+    .apply_hold      (apply_hold),
+    .issue           (issue),
+    .issue_key       (issue_key),
+    .issue_index     (issue_index),
+    .lookup_valid    (read_valid),
+    .s1_valid        (s1_valid),
+    .s1_index        (s1_index),
+    .way_rdata       (way_rdata),
+    .complete_free   (complete_free),
+    .complete_slot   (complete_slot),
+    .evict_free      (evict_free),
+    .evict_slot      (evict_slot),
+    .stash_found     (stash_found),
+    .stash_live      (stash_live),
+    .stash_index     (stash_found_index),
+    .stash_entry     (stash_found_entry),
+    .s2_valid        (s2_valid),
+    .s2_hit          (s2_hit),
+    .s2_way_hit      (s2_way_hit),
+    .s2_stash_hit    (s2_stash_hit),
+    .s2_slot         (s2_slot),
+    .s2_entry        (s2_entry),
+    .s2_plane        (s2_plane),
+    .s2_seg_offset   (s2_seg_offset),
+    .s2_meta         (s2_meta),
+    .ev_response     (ev_response),
+    .busy            (match_busy)
   );
 
   // ==========================================================================
@@ -549,13 +547,12 @@ module rdt_tracker
     .ev_placement        (ev_placement),
     .ev_reason           (ev_reason),
     .ev_completion       (ev_completion),
-    .insert_request      (insert_request),
+    .insert_write        (insert_write),
     .insert_way          (insert_way),
-    .insert_yield        (insert_yield),
     .base_write          (base_write),
     .base_index          (base_index),
     .base_row            (base_row),
-    .buffer_full         (buffer_full),
+    .buffer_free         (buffer_free),
     .buffer_empty        (buffer_empty),
     .evict_free          (evict_free),
     .evict_slot          (evict_slot),

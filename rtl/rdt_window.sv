@@ -46,13 +46,12 @@ module rdt_window
   output logic             ev_completion,
 
   // Way writes
-  input  logic             insert_request,
+  input  logic             insert_write,
   input  logic [1:0]       insert_way,
-  output logic             insert_yield,
   output logic [3:0]       base_write,
   output logic [3:0][7:0]  base_index,
   output logic [3:0][63:0] base_row,
-  output logic             buffer_full,
+  output logic [2:0]       buffer_free,
   output logic             buffer_empty,
 
   // Eviction
@@ -99,18 +98,22 @@ module rdt_window
   logic [3:0][127:0]  ram_rdata;
 
   // Base-write buffer
-  logic               evicted;
-  logic [1:0]         evicted_way;
-  logic [7:0]         evicted_index;
-  logic [1:0]         entry_valid;
-  logic [1:0][1:0]    entry_way;
-  logic [1:0][7:0]    entry_index;
-  entry_t [1:0]       entry_row;
+  localparam int BUFFER_DEPTH = 4;
 
-  // S1 snapshot of the buffer
-  logic [1:0]         snapshot_match;
-  logic [1:0][1:0]    snapshot_way;
-  logic [1:0][6:0]    snapshot_base;
+  logic                                      evicted;
+  logic [1:0]                                evicted_way;
+  logic [7:0]                                evicted_index;
+  logic [BUFFER_DEPTH-1:0]                   entry_valid;
+  logic [BUFFER_DEPTH-1:0][1:0]              entry_way;
+  logic [BUFFER_DEPTH-1:0][7:0]              entry_index;
+  entry_t [BUFFER_DEPTH-1:0]                 entry_row;
+  logic [BUFFER_DEPTH-1:0][BUFFER_DEPTH-1:0] older_entries;
+
+  // S1 snapshot of the buffer, by way
+  logic [3:0]         pending_match;
+  logic [3:0][6:0]    pending_base;
+  logic [3:0]         snapshot_match;
+  logic [3:0][6:0]    snapshot_base;
 
   // Current header, S3 and S4
   logic               current_valid;
@@ -155,14 +158,26 @@ module rdt_window
   // --------------------------------------------------------------------------
 
   // The buffer only changes in phase B, so in S1 it still holds what was
-  // pending when S0 read the ways
+  // pending when S0 read the ways. A slot has one entry at most, so each
+  // way matches one entry at most.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      pending_match[way] = 1'b0;
+      pending_base[way]  = '0;
+
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        if (entry_valid[entry] && entry_way[entry] == 2'(way) && entry_index[entry] == s1_index[way]) begin
+          pending_match[way] = 1'b1;
+          pending_base[way]  = pending_base[way] | entry_row[entry].base;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (phase_b && s1_valid) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        snapshot_match[entry] <= entry_valid[entry] && entry_index[entry] == s1_index[entry_way[entry]];
-        snapshot_way[entry]   <= entry_way[entry];
-        snapshot_base[entry]  <= entry_row[entry].base;
-      end
+      snapshot_match <= pending_match;
+      snapshot_base  <= pending_base;
     end
   end
 
@@ -205,17 +220,8 @@ module rdt_window
   logic [6:0]   base_s3;
   logic [9:0]   start_s3;
 
-  always_comb begin
-    buffer_match = 1'b0;
-    buffer_base  = '0;
-
-    for (int entry = 0; entry < 2; entry++) begin
-      if (snapshot_match[entry] && snapshot_way[entry] == current_slot.way && !current_slot.stash) begin
-        buffer_match = 1'b1;
-        buffer_base  = snapshot_base[entry];
-      end
-    end
-  end
+  assign buffer_match = snapshot_match[current_slot.way] && !current_slot.stash;
+  assign buffer_base  = snapshot_base[current_slot.way];
 
   assign s3_load        = phase_b && current_valid && current_hit;
   assign match_last     = last_valid && last_placed && last_slot == current_slot;
@@ -453,22 +459,25 @@ module rdt_window
   // Base-write buffer
   // --------------------------------------------------------------------------
 
-  // An insert normally takes its way and a base write that loses it waits
-  // here. When both places are taken the buffered writes go first and the
-  // insert waits one frame, because three base writes in a row can lose
-  // their way to three inserts while issue cannot be held early enough.
-  logic [1:0]   entry_live;
-  logic [1:0]   entry_drop;
-  logic [1:0]   entry_merge;
-  entry_t [1:0] entry_data;
-  logic         new_alone;
-  logic [3:0]   grant_first;
-  logic [3:0]   grant_second;
-  logic [3:0]   grant_new;
-  logic         keep_first;
-  logic         keep_second;
-  logic         keep_new;
-  entry_t       new_row;
+  // An insert always takes its way. A base write goes straight to its way
+  // only when the way is free and holds no buffered entry, and otherwise
+  // waits here. Response issue holds while the buffer lacks a free entry for
+  // every header in flight, so the buffer never overflows.
+  logic [BUFFER_DEPTH-1:0] entry_drop;
+  logic [BUFFER_DEPTH-1:0] entry_merge;
+  logic [BUFFER_DEPTH-1:0] entry_ready;
+  logic [BUFFER_DEPTH-1:0] entry_grant;
+  logic [BUFFER_DEPTH-1:0] entry_load;
+  logic [3:0]              way_insert;
+  logic [3:0]              way_pending;
+  logic                    new_merged;
+  logic                    new_direct;
+  logic                    new_store;
+  logic                    drain;
+  logic [1:0]              drain_way;
+  logic [7:0]              drain_index;
+  entry_t                  drain_row;
+  entry_t                  new_row;
 
   assign new_row = last_entry;
 
@@ -490,103 +499,135 @@ module rdt_window
     end
   end
 
+  // Drops and merges
   always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_insert[way]  = insert_write && insert_way == 2'(way);
+      way_pending[way] = 1'b0;
+    end
+
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       entry_drop[entry]  = entry_valid[entry]
                         && ((complete_free && !complete_slot.stash && complete_slot.way == entry_way[entry]
                              && complete_slot.index == entry_index[entry])
                          || (evicted && evicted_way == entry_way[entry] && evicted_index == entry_index[entry]));
-      entry_live[entry]  = entry_valid[entry] && !entry_drop[entry];
-      entry_merge[entry] = entry_live[entry] && base_new && entry_way[entry] == last_slot.way
+      entry_merge[entry] = entry_valid[entry] && base_new && entry_way[entry] == last_slot.way
                         && entry_index[entry] == last_slot.index;
-      entry_data[entry]  = entry_merge[entry] ? new_row : entry_row[entry];
+      entry_ready[entry] = entry_valid[entry] && !entry_drop[entry] && !entry_merge[entry]
+                        && !way_insert[entry_way[entry]];
+
+      if (entry_valid[entry]) begin
+        way_pending[entry_way[entry]] = 1'b1;
+      end
     end
   end
 
-  assign new_alone   = base_new && !entry_merge[0] && !entry_merge[1];
-  assign buffer_full = entry_valid[0] && entry_valid[1];
+  // A newer write to a buffered slot replaces the row of its entry, and a
+  // write to a way with entries waits behind them, so no older row can
+  // follow a newer one into a slot
+  assign new_merged = |entry_merge;
+  assign new_direct = base_new && !new_merged && !way_insert[last_slot.way] && !way_pending[last_slot.way];
+  assign new_store  = base_new && !new_merged && !new_direct;
 
+  // Oldest ready entry drains, one per phase B
   always_comb begin
-    logic insert_here;
-    logic first_here;
-    logic second_here;
-    logic new_here;
+    logic [BUFFER_DEPTH-1:0] ready_older;
 
-    insert_yield = 1'b0;
+    drain       = 1'b0;
+    drain_way   = '0;
+    drain_index = '0;
+    drain_row   = '0;
+
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      ready_older        = older_entries[entry] & entry_ready;
+      ready_older[entry] = 1'b0;
+      entry_grant[entry] = phase_b && entry_ready[entry] && ready_older == '0;
+
+      if (entry_grant[entry]) begin
+        drain       = 1'b1;
+        drain_way   = drain_way | entry_way[entry];
+        drain_index = drain_index | entry_index[entry];
+        drain_row   = drain_row | entry_row[entry];
+      end
+    end
+  end
+
+  // New entry to the lowest place free at the start of the cycle
+  always_comb begin
+    logic placed_new;
+
+    placed_new = 1'b0;
+
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      entry_load[entry] = phase_b && new_store && !entry_valid[entry] && !placed_new;
+
+      if (!entry_valid[entry]) begin
+        placed_new = 1'b1;
+      end
+    end
+  end
+
+  // Way write ports
+  always_comb begin
+    logic drain_here;
 
     for (int way = 0; way < WAYS; way++) begin
-      insert_here  = insert_request && insert_way == 2'(way);
-      first_here   = entry_live[0] && entry_way[0] == 2'(way);
-      second_here  = entry_live[1] && entry_way[1] == 2'(way);
-      new_here     = new_alone && last_slot.way == 2'(way);
-
-      grant_first[way]  = phase_b && first_here && (!insert_here || buffer_full);
-      grant_second[way] = phase_b && second_here && !first_here && (!insert_here || buffer_full);
-      grant_new[way]    = phase_b && new_here && !first_here && !second_here && !insert_here;
-
-      if (phase_b && insert_here && buffer_full && (first_here || second_here)) begin
-        insert_yield = 1'b1;
-      end
-
-      base_write[way] = grant_first[way] || grant_second[way] || grant_new[way];
-      base_index[way] = grant_first[way] ? entry_index[0] : grant_second[way] ? entry_index[1] : last_slot.index;
-      base_row[way]   = grant_first[way] ? entry_data[0] : grant_second[way] ? entry_data[1] : new_row;
+      drain_here      = drain && drain_way == 2'(way);
+      base_write[way] = drain_here || (phase_b && new_direct && last_slot.way == 2'(way));
+      base_index[way] = drain_here ? drain_index : last_slot.index;
+      base_row[way]   = drain_here ? drain_row : new_row;
     end
   end
 
-  assign keep_first  = entry_live[0] && !(|grant_first);
-  assign keep_second = entry_live[1] && !(|grant_second);
-  assign keep_new    = new_alone && !(|grant_new);
-
+  // Entries
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       entry_valid <= '0;
     end else if (phase_b) begin
-      entry_valid[0] <= keep_first || keep_second || keep_new;
-      entry_valid[1] <= (keep_first && keep_second) || ((keep_first || keep_second) && keep_new);
+      entry_valid <= (entry_valid & ~entry_grant & ~entry_drop) | entry_load;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (phase_b) begin
-      if (keep_first) begin
-        entry_way[0]   <= entry_way[0];
-        entry_index[0] <= entry_index[0];
-        entry_row[0]   <= entry_data[0];
-      end else if (keep_second) begin
-        entry_way[0]   <= entry_way[1];
-        entry_index[0] <= entry_index[1];
-        entry_row[0]   <= entry_data[1];
-      end else if (keep_new) begin
-        entry_way[0]   <= last_slot.way;
-        entry_index[0] <= last_slot.index;
-        entry_row[0]   <= new_row;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (entry_load[entry]) begin
+        entry_way[entry]   <= last_slot.way;
+        entry_index[entry] <= last_slot.index;
       end
 
-      if (keep_first && keep_second) begin
-        entry_way[1]   <= entry_way[1];
-        entry_index[1] <= entry_index[1];
-        entry_row[1]   <= entry_data[1];
-      end else if ((keep_first || keep_second) && keep_new) begin
-        entry_way[1]   <= last_slot.way;
-        entry_index[1] <= last_slot.index;
-        entry_row[1]   <= new_row;
+      if (entry_load[entry] || (phase_b && entry_merge[entry])) begin
+        entry_row[entry] <= new_row;
+      end
+
+      // A new entry is younger than every other
+      if (entry_load[entry]) begin
+        older_entries[entry] <= ~entry_load;
+      end else begin
+        older_entries[entry] <= older_entries[entry] & ~entry_load;
       end
     end
   end
 
-  assign buffer_empty = entry_valid == 2'b00;
+  always_comb begin
+    buffer_free = 3'(BUFFER_DEPTH);
+
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      buffer_free = buffer_free - 3'(entry_valid[entry]);
+    end
+  end
+
+  assign buffer_empty = entry_valid == '0;
 
   // Pending base of a message about to be evicted
   always_comb begin
     evict_pending = 1'b0;
     evict_base    = '0;
 
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       if (entry_valid[entry] && !evict_query.stash && entry_way[entry] == evict_query.way
           && entry_index[entry] == evict_query.index) begin
         evict_pending = 1'b1;
-        evict_base    = entry_row[entry].base;
+        evict_base    = evict_base | entry_row[entry].base;
       end
     end
   end

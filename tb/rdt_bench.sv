@@ -12,7 +12,10 @@ package rdt_bench_pkg;
   // Stimulus objects
   // ==========================================================================
 
-  localparam int HOLD_LIMIT = 64;
+  localparam int HOLD_LIMIT   = 64;
+  localparam int INSERT_GRACE = 16;
+  localparam int ROOM_GRACE   = 8;
+  localparam int INTAKE_LIMIT = 24;
 
   class rd_item;
     read_desc_t desc;
@@ -127,10 +130,17 @@ package rdt_bench_pkg;
     longint      last_placement_cycle;
     longint      last_rtx_block;
     longint      last_req_block;
+    longint      last_insert;
     longint      last_plc_block;
     longint      last_apply;
     longint      last_table_full;
     bit          apply_active;
+
+    // sch_rd_ready against room for the head descriptor
+    bit          room_check;
+    longint      last_no_room;
+    longint      room_low_cycles;
+    longint      room_low_first;
 
     // port counts since the last core reset
     longint      rd_accepted;
@@ -484,6 +494,9 @@ package rdt_bench_pkg;
 
       plc_xfer    = checks_on && vif.dma_plc_valid && vif.dma_plc_ready;
       req_xfer    = checks_on && vif.sch_req_valid && vif.sch_req_ready;
+      // A request header leaves in the cycle of its insert or soon after
+      if (req_xfer)
+        last_insert = edge_index;
       cpl_xfer    = checks_on && vif.sch_cpl_valid && vif.sch_cpl_ready;
       rtx_xfer    = checks_on && vif.sch_rtx_valid && vif.sch_rtx_ready;
       rd_xfer     = checks_on && vif.sch_rd_valid && vif.sch_rd_ready;
@@ -644,13 +657,44 @@ package rdt_bench_pkg;
           last_request_cycle = edge_index;
         end
       end
+
+      // While the head descriptor has a free candidate or stash entry, intake
+      // stays open unless the request FIFO, the retransmit FIFO or an apply
+      // holds it
+      if (checks_on && room_check && intake_opened && !quiet) begin
+        if (rd_flight.size() > 0) begin
+          bit [10:0] dest = rd_flight[0].desc.dest;
+          if (model.waiting_inserts.size() > 0 || !model.other_room({model.peek_next_id(dest), dest}))
+            last_no_room = edge_index;
+        end
+        if (!vif.sch_rd_ready &&
+            edge_index > max_long(max_long(last_no_room, last_apply), max_long(last_req_block, last_rtx_block)) +
+                         ROOM_GRACE) begin
+          room_low_cycles++;
+          if (room_low_cycles == 1) begin
+            room_low_first = edge_index;
+            if (rd_flight.size() > 0)
+              bench_error($sformatf("sch_rd_ready low with room for the head descriptor: dest %0d msg_id %0d has %0d free candidates, stash %0d of %0d, %0d descriptors waiting",
+                                    rd_flight[0].desc.dest, model.peek_next_id(rd_flight[0].desc.dest),
+                                    model.free_candidates({model.peek_next_id(rd_flight[0].desc.dest),
+                                                           rd_flight[0].desc.dest}),
+                                    model.stash_count(), STASH_DEPTH, rd_flight.size()));
+            else
+              bench_error("sch_rd_ready low with no descriptor waiting");
+          end
+        end
+      end
+
       if (checks_on && plane_flow_check && (plane_flight[0].size() + plane_flight[1].size()) > 0) begin
         longint oldest = edge_index;
         longint waited;
         for (int p = 0; p < 2; p++)
           if (plane_flight[p].size() > 0 && plane_flight[p][0].accept_cycle < oldest)
             oldest = plane_flight[p][0].accept_cycle;
-        waited = edge_index - max_long(max_long(oldest, last_placement_cycle), max_long(last_plc_block, last_apply));
+        // Inserts take their way in every phase B, so base writes and the
+        // headers behind them may wait while inserts go on
+        waited = edge_index - max_long(max_long(max_long(oldest, last_placement_cycle), max_long(last_plc_block, last_apply)),
+                                       last_insert + INSERT_GRACE);
         if (waited > HOLD_LIMIT) begin
           bench_error($sformatf("response header held for %0d cycles with no cause", waited));
           last_placement_cycle = edge_index;
@@ -1633,6 +1677,371 @@ package rdt_bench_pkg;
     endtask
 
     // ==========================================================================
+    // Inserts into way 2 against sliding headers in way 2
+    // ==========================================================================
+
+    localparam int SLIDE_WAY      = 2;
+    localparam int SLIDE_MESSAGES = 24;
+    localparam int SLIDE_PASSES   = 5;
+    localparam int SLIDE_LENGTH   = 8 * SLIDE_PASSES + 128;
+    localparam int SLIDE_READS    = 48;
+    localparam int SLIDE_PLANNED  = 64;
+    localparam int SLIDE_FRAMES   = 40;
+
+    function bit [30:0] next_key(int dest);
+      return {model.peek_next_id(11'(dest)), 11'(dest)};
+    endfunction
+
+    function bit dest_free(int dest);
+      if (dest_pending.exists(dest) && dest_pending[dest] > 0)
+        return 0;
+      return !model.live.exists(next_key(dest));
+    endfunction
+
+    // Way that an insert of the next key of dest would take now, searched
+    // from the start way; -1 when only the stash is left
+    function int insert_way(int dest);
+      bit [30:0] key = next_key(dest);
+      for (int step = 0; step < NUM_WAYS; step++) begin
+        int way = (model.start_way + step) % NUM_WAYS;
+        if (model.slot_free(key, way))
+          return way;
+      end
+      return -1;
+    endfunction
+
+    task open_one(int dest, int length, output rdt_message msg);
+      rd_item item = make_read(dest, length, 1'b0);
+      queue_read(item);
+      wait_requested(item, HOLD_LIMIT + 16, "insert with a free candidate");
+      if (!item.requested)
+        abort_run("descriptors are not answered");
+      msg = item.msg;
+    endtask
+
+    // Keys are planned with their way-2 slots free and distinct. Their other
+    // candidates are then filled one insert at a time, each key chosen so that
+    // the insert from the current start way lands on a wanted slot. Turns
+    // that fill nothing open the sliding messages in unplanned way-2 slots.
+    task prepare_slides(ref rdt_message slides [$], ref rdt_message fillers [$], ref int reads_dest [$],
+                        ref int reads_index [$]);
+      bit         reserved [2048];
+      bit         planned [WAY_SLOTS];
+      bit         wanted [NUM_WAYS][WAY_SLOTS];
+      int         plan [$];
+      int         first;
+      int         dest;
+      int         way;
+      int         index;
+      int         wanted_count;
+      int         target;
+      int         slide;
+      int         spacer;
+      rdt_message msg;
+
+      // planned keys, fewest free candidates first
+      for (int others_free = 0; others_free < NUM_WAYS && plan.size() < SLIDE_PLANNED; others_free++) begin
+        first = rng.range(0, 2047);
+        for (int j = 0; j < 2048 && plan.size() < SLIDE_PLANNED; j++) begin
+          dest = (first + j) % 2048;
+          if (!dest_free(dest) || !model.slot_free(next_key(dest), SLIDE_WAY) ||
+              model.free_candidates(next_key(dest)) != others_free + 1)
+            continue;
+          index = model.candidate(next_key(dest), SLIDE_WAY);
+          if (planned[index])
+            continue;
+          planned[index] = 1;
+          reserved[dest] = 1;
+          plan.push_back(dest);
+        end
+      end
+
+      // fill the other candidates, and open the sliding messages
+      for (int step = 0; step < 8 * SLIDE_PLANNED; step++) begin
+        wanted_count = 0;
+        foreach (wanted[w, i])
+          wanted[w][i] = 0;
+        foreach (plan[p])
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (w != SLIDE_WAY && model.slot_free(next_key(plan[p]), w)) begin
+              wanted[w][model.candidate(next_key(plan[p]), w)] = 1;
+              wanted_count++;
+            end
+        if (wanted_count == 0 && slides.size() >= SLIDE_MESSAGES)
+          break;
+
+        target = -1;
+        slide  = -1;
+        spacer = -1;
+        first  = rng.range(0, 2047);
+        for (int j = 0; j < 2048 && target < 0; j++) begin
+          dest = (first + j) % 2048;
+          if (reserved[dest] || !dest_free(dest))
+            continue;
+          way = insert_way(dest);
+          if (way < 0)
+            continue;
+          index = model.candidate(next_key(dest), way);
+          if (wanted[way][index])
+            target = dest;
+          else if (way == SLIDE_WAY && !planned[index] && slide < 0)
+            slide = dest;
+          else if (way != SLIDE_WAY && spacer < 0)
+            spacer = dest;
+        end
+
+        if (target >= 0) begin
+          open_one(target, 1, msg);
+          fillers.push_back(msg);
+        end
+        else if (slides.size() < SLIDE_MESSAGES && slide >= 0) begin
+          open_one(slide, SLIDE_LENGTH, msg);
+          if (!msg.located || msg.way != SLIDE_WAY)
+            bench_error($sformatf("setup: %s was not placed in way %0d", msg.name(), SLIDE_WAY));
+          slides.push_back(msg);
+        end
+        else if (spacer >= 0 || slide >= 0) begin
+          open_one(spacer >= 0 ? spacer : slide, 1, msg);
+          fillers.push_back(msg);
+        end
+        else begin
+          bench_error("setup: no key left to insert");
+          break;
+        end
+      end
+
+      foreach (plan[p])
+        if (reads_dest.size() < SLIDE_READS && model.free_candidates(next_key(plan[p])) == 1 &&
+            model.slot_free(next_key(plan[p]), SLIDE_WAY)) begin
+          reads_dest.push_back(plan[p]);
+          reads_index.push_back(model.candidate(next_key(plan[p]), SLIDE_WAY));
+        end
+      $display("NOTE way-%0d keys: %0d planned, %0d ready after %0d filling inserts, %0d sliding messages",
+               SLIDE_WAY, plan.size(), reads_dest.size(), fillers.size(), slides.size());
+    endtask
+
+    // The stash is full. One read per frame takes way 2, the only free
+    // candidate of its key, while both planes keep the response pipeline
+    // busy with headers that each complete a group of 8 and slide a window
+    // in way 2. Intake must stay open, and every slide must reach the base.
+    task inserts_against_slides();
+      rdt_message slides [$];
+      rdt_message fillers [$];
+      rdt_message ends [$];
+      int         reads_dest [$];
+      int         reads_index [$];
+      rd_item     reads [$];
+      hdr_item    stream [$];
+      hdr_item    probes [$];
+      int         expected [$];
+      int         first;
+      longint     start;
+      longint     finish;
+      longint     limit;
+      longint     busy_cycles;
+      longint     judged_before;
+      longint     judged_during;
+      int         longest_accept;
+      int         longest_answer;
+      int         late;
+      rd_item     late_first;
+      rd_item     probe;
+      rdt_message held_by;
+      int         held_index;
+      bit [31:0]  data;
+
+      prepare_slides(slides, fillers, reads_dest, reads_index);
+      if (slides.size() < SLIDE_MESSAGES || reads_dest.size() < SLIDE_READS) begin
+        bench_error($sformatf("setup: %0d sliding messages and %0d keys with only way %0d free, %0d and %0d wanted",
+                              slides.size(), reads_dest.size(), SLIDE_WAY, SLIDE_MESSAGES, SLIDE_READS));
+        return;
+      end
+      if (model.stash_count() != STASH_DEPTH) begin
+        bench_error($sformatf("setup: stash holds %0d of %0d", model.stash_count(), STASH_DEPTH));
+        return;
+      end
+
+      // every group of the sliding messages but its first segment
+      foreach (slides[m])
+        for (int group = 0; group < SLIDE_PASSES; group++)
+          for (int s = 8 * group + 1; s < 8 * group + 8; s++) begin
+            void'(send_segment(m[0], slides[m], s, 0));
+            keep_planes_below(8);
+          end
+      wait_drained(8000);
+      foreach (slides[m]) begin
+        bit [127:0] pattern = '0;
+        for (int group = 0; group < SLIDE_PASSES; group++)
+          pattern[8 * group + 1 +: 7] = 7'h7F;
+        if (!model.is_open(slides[m].dest, slides[m].msg_id) || slides[m].base != 0 || slides[m].window != pattern)
+          bench_error($sformatf("setup: %s has base %0d and window %032h, expected base 0 and %032h",
+                                slides[m].name(), slides[m].base, slides[m].window, pattern));
+      end
+
+      // the block's stash is full as well
+      reg_read_word(ADDR_STASH_INSERTS, data);
+      if (!model.slots_exact || longint'(data) != model.count_stash_inserts) begin
+        bench_error($sformatf("setup: block reports %0d stash inserts and the model %0d, so its stash is not the planned one",
+                              data, model.count_stash_inserts));
+        return;
+      end
+
+      // both streams
+      start = cycle + 4;
+      for (int group = 0; group < SLIDE_PASSES; group++)
+        foreach (slides[m])
+          stream.push_back(send_segment(m[0], slides[m], 8 * group, start));
+      foreach (reads_dest[k]) begin
+        rd_item item = make_read(reads_dest[k], 1, 1'b0);
+        item.not_before = start + 8 + 2 * k;
+        queue_read(item);
+        reads.push_back(item);
+      end
+      judged_before   = placements_seen;
+      room_low_cycles = 0;
+      room_check      = 1;
+      busy_cycles     = 0;
+      limit           = start + 8 + 2 * SLIDE_READS + 4000;
+      while (!reads[SLIDE_READS - 1].requested && cycle < limit) begin
+        @(posedge vif.core_clk);
+        if (cycle >= start + 8 && plane_queue[0].size() + plane_queue[1].size() > 0)
+          busy_cycles++;
+      end
+      room_check    = 0;
+      finish        = cycle;
+      judged_during = placements_seen - judged_before;
+      if (room_low_cycles > 1)
+        bench_error($sformatf("sch_rd_ready low in %0d cycles with room for the head descriptor, first at cycle %0d",
+                              room_low_cycles, room_low_first));
+
+      // every read accepted and answered in time, in its planned slot
+      longest_accept = 0;
+      longest_answer = 0;
+      late           = 0;
+      foreach (reads[k]) begin
+        int answer;
+        if (!reads[k].requested) begin
+          bench_error($sformatf("read to dest %0d, due at cycle %0d, has no request header after %0d cycles",
+                                reads[k].desc.dest, reads[k].not_before, limit - reads[k].not_before));
+          continue;
+        end
+        answer = int'(reads[k].request_cycle - reads[k].not_before);
+        if (reads[k].accept_cycle - reads[k].not_before > longest_accept)
+          longest_accept = int'(reads[k].accept_cycle - reads[k].not_before);
+        if (answer > longest_answer)
+          longest_answer = answer;
+        if (answer > INTAKE_LIMIT) begin
+          late++;
+          if (late == 1)
+            late_first = reads[k];
+        end
+        if (!reads[k].msg.located || reads[k].msg.way != SLIDE_WAY || reads[k].msg.index != reads_index[k])
+          bench_error($sformatf("setup: %s was placed at way %0d index %0d, planned way %0d index %0d",
+                                reads[k].msg.name(), reads[k].msg.way, reads[k].msg.index, SLIDE_WAY,
+                                reads_index[k]));
+      end
+      if (late > 0)
+        bench_error($sformatf("%0d of %0d reads answered more than %0d cycles after their frame, first dest %0d due at cycle %0d, answered at %0d",
+                              late, SLIDE_READS, INTAKE_LIMIT, late_first.desc.dest, late_first.not_before,
+                              late_first.request_cycle));
+      if (busy_cycles / 2 < SLIDE_FRAMES)
+        bench_error($sformatf("setup: headers were waiting in only %0d frames of the reads, %0d wanted",
+                              busy_cycles / 2, SLIDE_FRAMES));
+      wait_drained(4000);
+
+      // every header slid its window
+      foreach (stream[n])
+        if (!stream[n].judged || stream[n].result.reason != REASON_PLACE || stream[n].result.done)
+          bench_error($sformatf("sliding header dest=%0d msg_id=%0d seg=%0d was not placed: %s",
+                                stream[n].hdr.dest, stream[n].hdr.msg_id, stream[n].hdr.seg_offset,
+                                stream[n].judged ? show_placement(stream[n].result) : "not judged"));
+      foreach (slides[m])
+        if (slides[m].base != SLIDE_PASSES)
+          bench_error($sformatf("%s has base %0d after %0d slides", slides[m].name(), slides[m].base, SLIDE_PASSES));
+      $display("NOTE reads into way %0d against sliding headers: %0d reads from cycle %0d, %0d frames with headers waiting, longest wait %0d cycles to acceptance and %0d to the request header, %0d headers judged in %0d cycles",
+               SLIDE_WAY, SLIDE_READS, start + 8, busy_cycles / 2, longest_accept, longest_answer, judged_during,
+               finish - start);
+
+      // later headers see the slid base: both sides of its lower edge, the
+      // first unplaced group and the last segment of the window
+      foreach (slides[m]) begin
+        int offsets [4] = '{0, 8 * SLIDE_PASSES - 1, 8 * SLIDE_PASSES, 8 * SLIDE_PASSES + 127};
+        int reasons [4] = '{REASON_OLD_DUPLICATE, REASON_OLD_DUPLICATE, REASON_PLACE, REASON_PLACE};
+        for (int i = 0; i < 4; i++) begin
+          probes.push_back(send_segment(i[0] ^ m[0], slides[m], offsets[i], 0));
+          expected.push_back(reasons[i]);
+        end
+        keep_planes_below(8);
+      end
+      wait_drained(4000);
+      foreach (probes[i])
+        if (!probes[i].judged || probes[i].result.reason != 3'(expected[i]))
+          bench_error($sformatf("header dest=%0d msg_id=%0d seg=%0d after the slides: %s, expected reason %0d",
+                                probes[i].hdr.dest, probes[i].hdr.msg_id, probes[i].hdr.seg_offset,
+                                probes[i].judged ? show_placement(probes[i].result) : "not judged", expected[i]));
+
+      // A key whose candidates are full, its way-2 slot by one of the reads,
+      // must be held. This shows that the block's table is the planned one.
+      probe      = null;
+      held_by    = null;
+      held_index = -1;
+      first      = rng.range(0, 2047);
+      for (int j = 0; j < 2048 && probe == null; j++) begin
+        int dest = (first + j) % 2048;
+        if (!dest_free(dest) || model.free_candidates(next_key(dest)) != 0)
+          continue;
+        foreach (reads[k])
+          if (held_by == null && reads[k].requested && reads[k].msg.way == SLIDE_WAY &&
+              model.is_open(reads[k].msg.dest, reads[k].msg.msg_id) &&
+              model.candidate(next_key(dest), SLIDE_WAY) == reads[k].msg.index) begin
+            held_by    = reads[k].msg;
+            held_index = reads[k].msg.index;
+          end
+        if (held_by != null)
+          probe = make_read(dest, 1, 1'b0);
+      end
+      if (probe == null)
+        bench_error("setup: no key whose candidates are full with its way-2 slot taken by a read");
+      else begin
+        queue_read(probe);
+        wait_cycles(100);
+        if (probe.requested)
+          bench_error($sformatf("setup: %s entered with every candidate and the stash full in the model, so the block's table is not the planned one",
+                                probe.msg.name()));
+        else begin
+          void'(send_segment(1'b0, held_by, 0, 0));
+          wait_requested(probe, 400, "held key after its way-2 slot freed");
+          if (probe.requested && (probe.msg.way != SLIDE_WAY || probe.msg.index != held_index))
+            bench_error($sformatf("%s did not take the freed way-%0d slot %0d", probe.msg.name(), SLIDE_WAY,
+                                  held_index));
+        end
+        wait_drained(2000);
+      end
+
+      // Complete every message of the case, so the run goes on with the
+      // table as before. The sliding messages go in order on one plane each,
+      // so no segment arrives beyond its window.
+      foreach (slides[m])
+        for (int s = 8 * SLIDE_PASSES; s < SLIDE_LENGTH; s++) begin
+          void'(send_segment(m[0], slides[m], s, 0));
+          keep_planes_below(8);
+        end
+      ends = fillers;
+      foreach (reads[k])
+        if (reads[k].requested && model.is_open(reads[k].msg.dest, reads[k].msg.msg_id))
+          ends.push_back(reads[k].msg);
+      if (probe != null && probe.requested)
+        ends.push_back(probe.msg);
+      complete_messages(ends);
+      wait_drained(8000);
+      foreach (slides[m])
+        if (model.is_open(slides[m].dest, slides[m].msg_id))
+          bench_error($sformatf("%s did not complete", slides[m].name()));
+      check_counter(ADDR_STASH_INSERTS, 1);
+      check_counter(ADDR_OPEN_MESSAGES, 1);
+    endtask
+
+    // ==========================================================================
     // Run 4: hash collisions, stash and intake back-pressure
     // ==========================================================================
 
@@ -1697,6 +2106,8 @@ package rdt_bench_pkg;
         wait_drained(2000);
       end
       check_counter(ADDR_STASH_INSERTS, 1);
+
+      inserts_against_slides();
 
       // All four candidates and the stash full: the descriptor is held and
       // blocks the next one, and the buffer of two closes intake
@@ -2592,10 +3003,15 @@ package rdt_bench_pkg;
       last_placement_cycle = 0;
       last_rtx_block       = 0;
       last_req_block       = 0;
+      last_insert          = 0;
       last_plc_block       = 0;
       last_apply           = 0;
       last_table_full      = 0;
       apply_active         = 0;
+      room_check           = 0;
+      last_no_room         = 0;
+      room_low_cycles      = 0;
+      room_low_first       = 0;
       measure_on           = 0;
       latency_on           = 0;
       latency_max          = 0;
