@@ -19,7 +19,9 @@ fixed plan.
 The findings fall into three groups. DR-01 to DR-04 concern ordinary
 operation, DR-05 to DR-13 concern limits, errors and mode changes, and DR-14
 to DR-20 concern budgets. DR-21 was found while the RTL was written and
-changes the plan. Its independent review has not been run yet. A row stays open until the run that covers it has
+changes the plan. It was reviewed in the same way, from the requirements,
+the plan and the specification alone, and that review found DR-22 and DR-23
+and a fault in the first fix. A row stays open until the run that covers it has
 been made and passes. Later work that changes the architecture is reviewed in
 the same way.
 
@@ -241,14 +243,38 @@ The findings are given in the table below. Runs set in code type, such as
        registers
      - Open, no change needed, confirmed once run
    * - DR-21
-     - Found while the window unit was written. Three headers in a row
-       slide windows of messages in way 2 while three inserts in a row take
-       way 2. With the insert always winning phase B, the two-entry
-       base-write buffer fills and the third base write is lost, so a
-       later header judges its segment against a stale base.
+     - Found while the window unit was written, then reviewed. Under the
+       plan's rule, headers that slide windows of way 2 while inserts take
+       way 2 in every frame overflow the two-entry base-write buffer,
+       because the hold counted only a full buffer and not the headers
+       already in flight, so a base write was lost. The first RTL fix let
+       the buffer go ahead of the insert, which the review showed holds
+       intake for up to three frames in a row with a free slot in way 2,
+       halving both rates against DR-02.
      - Serious
-     - When the buffer is full its writes go ahead of the insert, which
-       waits one frame. Intake is held one frame at most with a free
-       candidate slot, so DR-02 still holds (Specification, section 3.4).
-     - ``collisions`` and ``reorder``; the pipeline model
-     - Open, fixed in the RTL, covered once run
+     - The insert always takes its way. The buffer has four entries, and
+       response issue holds while its free entries are fewer than the
+       headers in S2 and S4 plus one (Specification, section 3.4).
+     - ``collisions`` (inserts into way 2 every frame against headers that
+       slide way-2 windows); pipeline model
+     - Bench part closed: ``collisions`` passes at ``ef4ba84``
+   * - DR-22
+     - Found in the same review. A base write of a slot sent straight to its
+       way while an older write of the same slot waited in the buffer would
+       let the older row land last and be forwarded as the newest.
+     - Minor
+     - A base write goes straight to its way only when no entry of that way
+       is buffered, and a newer write to a buffered slot replaces that
+       entry's row (Specification, section 3.4).
+     - ``collisions``, ``reorder``
+     - Closed: both pass at ``ef4ba84``
+   * - DR-23
+     - Found in the same review. With the stash full, intake ran at one read
+       every four cycles even when the head descriptor had a free candidate
+       slot, so ``sch_rd_ready`` fell with free slots.
+     - Serious
+     - The next head is read in every open phase A and read again if the
+       descriptor ahead finds every candidate and the stash full
+       (Specification, section 3.4).
+     - ``collisions`` (reads offered every frame with the stash full)
+     - Closed: ``collisions`` passes at ``ef4ba84``

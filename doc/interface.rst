@@ -301,6 +301,11 @@ of 8 set bits. When every segment from 0 to ``seg_count_m1`` is placed, the
 placement descriptor carries ``done`` = 1, a completion record is queued and
 the message is dropped.
 
+Response issue may also wait while descriptors are being inserted. An
+insert takes its way in every phase B, and a window-base write to that way
+waits for a phase B in which the way is free, so headers wait while the
+writes ahead of them cannot land. Intake is never held for this.
+
 An issued header sees the result of every header issued before it. The
 latency, from the edge that accepts a header to the edge that transfers its
 placement descriptor, is at most 8 cycles while ``dma_plc_ready`` is high and

@@ -132,8 +132,9 @@ Context  Intake read. Initialization.         Intake write. Initialization.
 ======== ==================================== ===================================
 
 An insert always gets its way. A window-base write from S5 that finds its way
-taken waits in a two-entry base-write buffer and is written in the next phase
-B where its way is free. S4 reads the buffer as a forwarding source.
+taken, or finds an older write of that way waiting, waits in a four-entry
+base-write buffer and is written in a later phase B where its way is free.
+S3 reads the buffer as a forwarding source.
 
 After a core reset ``rdt_init`` clears the context table in both phases, one
 row per cycle, while intake is closed, and clears the window rows in phase B.
@@ -184,7 +185,8 @@ section 3.4, and each reason has its counter.
 Response issue holds in the cases below:
 
 * the placement or completion FIFO lacks room for all headers in flight;
-* the base-write buffer is full;
+* the base-write buffer has fewer free entries than the headers in S2 and S4
+  plus one, so that every base write finds an entry;
 * for one frame, when an aging read has waited 64 frames (section 4);
 * while an eviction has waited more than four frames (section 4);
 * while a seed apply waits for the pipelines to drain (section 5.1).
@@ -216,9 +218,10 @@ the table below.
 ===== ===== ===============================================================
 Stage Phase Work
 ===== ===== ===============================================================
-I0    A     Issue from the input buffer. Context read address to the
-            macro.
-I1    B     Context read data registered.
+I0    A     Context read address of the head of the input buffer to the
+            macro, in every open phase A.
+I1    B     Context read data registered. The head leaves the input
+            buffer if the lookup stage is empty.
 I2    A     Message ID and spray state taken from the read data, or from
             the context write register when the previous descriptor had
             the same destination, and advanced. Four hashes of the new
@@ -256,15 +259,24 @@ The first table covers the response path and the base-write buffer.
 ==================== ==========================================================
 Point                Decision
 ==================== ==========================================================
-Base-write buffer    When the buffer is full, its writes go ahead of an insert
-full                 and the insert waits one frame. The plan let the insert
-                     win always, which loses a base write when three inserts
-                     in a row take the way of three sliding headers. Intake is
-                     held one frame at most, so review finding DR-02 still
-                     holds. Review finding DR-21 records the change.
-Buffer entries       At most one entry per slot, and a newer write replaces
-                     the older. A completed slot's entry is dropped at once,
-                     and an evicted slot's one frame later.
+Base-write buffer    An insert always takes its way in phase B and never waits
+room                 for a base write. Response issue holds while the free
+                     entries of the base-write buffer are fewer than the
+                     headers in S2 and S4 plus one, the rule of the placement
+                     FIFO, so every base write finds an entry and none is lost.
+                     While inserts take a way in every frame, base writes to
+                     that way wait, and response issue can stop until a phase B
+                     leaves the way free. Review finding DR-21 records the
+                     change from the plan.
+Buffer entries       The buffer has four entries, at most one per slot. A newer
+                     base write to a buffered slot replaces the row of its
+                     entry. A base write goes straight to its way only when the
+                     insert leaves the way free and no entry of that way is
+                     buffered, so an older row never reaches a slot after a
+                     newer one. Each phase B writes the oldest entry whose way
+                     the insert leaves free. A completed slot's entry is
+                     dropped at once, and an evicted slot's one frame later,
+                     before the slot can be filled again.
 Forwarding           The newest base and bitmap are chosen in S3. Priority is
                      the last update, then the one before, then the buffer as
                      sampled in S1, then the macro read.
@@ -286,9 +298,14 @@ Point                Decision
 Intake holds         A seed apply holds only the head descriptor. A full
                      retransmit FIFO with an expired message waiting holds the
                      head and lowers ``sch_rd_ready``.
-Intake rate          With the stash full, intake runs at one read every four
-                     cycles, because the next context read overlaps a waiting
-                     descriptor only while a stash entry is free.
+Intake rate          Intake sustains one read every two cycles whenever the
+                     head descriptor has a free candidate slot or stash entry,
+                     also with the stash full. The next head is read in every
+                     phase A and leaves the input buffer at the end of phase B
+                     if the lookup stage is empty by then. When the descriptor
+                     in the lookup stage finds its candidates and the stash
+                     full, the head stays in the buffer and is read again in
+                     the next frame.
 Stamp                The stamp is the epoch in intake stage I2.
 Counters             READS, RESERVED_BITS and RESPONSES count one cycle after
                      the transfer, COMPLETIONS at S5. OPEN_MESSAGES lags by one
