@@ -898,9 +898,9 @@ The block is signed off by the ``signoff`` command with
 ``signoff/rdt_tracker.toml``. It checks the testbench on RTL and netlists,
 coverage, mutants, equivalence, clock-domain crossings, timing in both modes
 at the slow and fast corners, port budgets, electrical limits, layout, the
-power grid and static drop, DRC and LVS. CI runs its lock, design and bench
-checks and the flow through global placement, with ``signoff run --early`` on
-the placed database.
+power grid and static drop, DRC and LVS. CI runs its lock, design, bench,
+coverage and mutant checks and the flow through global placement, with
+``signoff run --early`` on the placed database.
 
 Project scripts measure what the command does not. They are listed
 in the table below with the section that gives each limit.
@@ -923,3 +923,42 @@ Four-state reset simulation     No control output unknown after reset
 =============================== =========================================
 
 This specification holds no run results. They are kept in the run records.
+
+13.6 Known weaknesses of the verification
+-----------------------------------------
+
+The mutants below survive the testbench. Each still needs a better test.
+
+================================================ ===============================
+Mutant                                           What a test must show
+================================================ ===============================
+``u_stash.bitmap`` bit 3 of entry 5 inverted     A segment placed and repeated
+                                                 in every stash entry's window
+``u_cfg_rst.stage1_n`` never reset               The register port stays idle
+                                                 for two ``cfg_clk`` edges after
+                                                 a reset ends
+``u_aging.want`` reset value of the stash        Scan order right after a core
+scanner inverted                                 reset
+``u_window.previous_valid`` stuck at 1           Forwarding from the update
+                                                 before last with no header
+                                                 there
+``u_intake.pop`` stuck at 1                      The lookup stage's length when
+                                                 the head is not taken
+``u_match.waiting[1]`` stuck at 0 in the         Round robin when both planes
+round-robin test                                 wait
+``u_aging.visits`` bit 4 of the stash scanner    Epoch advance only after a
+inverted                                         full stash pass
+``!phase_b`` inverted in the base forwarding     Base forwarding in phase A
+================================================ ===============================
+
+The testbench has these further gaps:
+
+* Message IDs stay low in every run, so the upper key bits of the hash are
+  not exercised, and a wrong rotation that only relabels slots for low IDs
+  is not seen.
+* Epoch timing and scan pacing are only bounded, not checked exactly.
+* The round-robin order between the planes is not checked.
+* A response header may wait up to 16 cycles after any insert without
+  cause, whichever way the insert took.
+* Counter and message ID wrap, and the longest lifetime at the largest
+  register values, are not reached.
