@@ -958,7 +958,7 @@ The testbench has these further gaps:
   is not seen.
 * Epoch timing and scan pacing are only bounded, not checked exactly.
 * The round-robin order between the planes is not checked.
-* A response header may wait up to 16 cycles after any insert without
-  cause, whichever way the insert took.
+* A response header may wait with no other cause for as long as some insert
+  has taken place in the last 16 cycles, whichever way it took.
 * Counter and message ID wrap, and the longest lifetime at the largest
   register values, are not reached.
