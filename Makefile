@@ -8,7 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON := design.json
 BUILD       ?= build/flow
 export FLOW_BUILD := $(BUILD)
-THREADS     := 8
+THREADS     ?= 8
+export FLOW_THREADS := $(THREADS)
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
 DESIGN_KEY   = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
@@ -36,13 +37,22 @@ ci:
 test:
 	signoff run signoff/rdt_tracker.toml --only lock,design,bench,mutants,coverage --out build/signoff/test
 
-.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan audit FORCE
+.PHONY: synth floorplan pdn global-place scan place cts global-route route eco final gds signoff-flow
+.PHONY: ci-flow check-floorplan audit FORCE
 
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 pdn:          $(BUILD)/2_pdn.odb
 global-place: $(BUILD)/3_gpl.odb
+scan:         $(BUILD)/3_scan.odb
 place:        $(BUILD)/3_place.odb
+cts:          $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_grt.odb
+route:        $(BUILD)/5_route.odb
+eco:          $(BUILD)/5_eco.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
+signoff-flow: $(BUILD)/6_final.gds
 
 ci-flow: $(BUILD)/3_gpl.odb
 	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_gpl.odb \
@@ -126,7 +136,17 @@ $(BUILD)/3_gpl.odb: $(BUILD)/gpl.stamp
 	@cat $(BUILD)/3_gpl_util.txt
 	@grep '^mode' $(BUILD)/3_gpl_timing.txt
 
-$(BUILD)/place.stamp: $(BUILD)/3_gpl.odb flow/detail_place.tcl $(OPENROAD_COMMON) FORCE
+$(BUILD)/scan.stamp: $(BUILD)/3_gpl.odb flow/scan.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.stamp
+	$(call TIMED,3_scan) $(OPENROAD) flow/scan.tcl > $(BUILD)/3_scan.log 2>&1 \
+	    || { tail -30 $(BUILD)/3_scan.log; exit 1; }
+	@grep '^scan:' $(BUILD)/3_scan.log
+
+$(BUILD)/4_scan.v $(BUILD)/scan_chains.txt: $(BUILD)/3_scan.odb ;
+
+$(BUILD)/place.stamp: $(BUILD)/3_scan.odb flow/detail_place.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
@@ -136,6 +156,74 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	    || { tail -5 $(BUILD)/3_place_audit.txt; exit 1; }
 	@cat $(BUILD)/3_place_util.txt
 	@grep '^mode' $(BUILD)/3_place_timing.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call TIMED,4_cts) $(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
+	    || { tail -30 $(BUILD)/4_cts.log; exit 1; }
+	@cat $(BUILD)/4_cts_clock.txt $(BUILD)/4_cts_util.txt
+	@grep '^mode' $(BUILD)/4_cts_timing.txt
+
+# ----------------------------------------------------------------------------
+# Routing, ECO and final database
+# ----------------------------------------------------------------------------
+
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.odb flow/global_route.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_grt.odb: $(BUILD)/grt.stamp
+	$(call TIMED,5_grt) $(OPENROAD) flow/global_route.tcl > $(BUILD)/5_grt.log 2>&1 \
+	    || { tail -30 $(BUILD)/5_grt.log; exit 1; }
+	@cat $(BUILD)/5_grt_summary.txt
+	@grep '^mode' $(BUILD)/5_grt_timing.txt
+
+$(BUILD)/route.stamp: $(BUILD)/5_grt.odb flow/route.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(call TIMED,5_route) $(OPENROAD) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
+	    || { tail -30 $(BUILD)/5_route.log; exit 1; }
+	@cat $(BUILD)/5_route_summary.txt
+	@grep '^mode' $(BUILD)/5_route_timing.txt
+
+$(BUILD)/eco.stamp: $(BUILD)/5_route.odb flow/eco.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
+	$(call TIMED,5_eco) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/5_eco.log; exit 1; }
+	@cat $(BUILD)/5_eco_summary.txt
+	@grep '^mode' $(BUILD)/5_eco_timing.txt
+
+$(BUILD)/final.stamp: $(BUILD)/5_eco.odb flow/final.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.stamp
+	$(call TIMED,6_final) $(OPENROAD) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	    || { tail -30 $(BUILD)/6_final.log; exit 1; }
+	AUDIT_INPUT=$@ CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl > $(BUILD)/6_final_audit.txt 2>&1 \
+	    || { tail -5 $(BUILD)/6_final_audit.txt; exit 1; }
+	@cat $(BUILD)/6_final_summary.txt
+	@grep '^mode' $(BUILD)/6_final_timing.txt
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# The layer map and the LEF paths in it are run-time copies under the build
+# folder, since KLayout reads the LEFs relative to the DEF.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream.tcl flow/settings.tcl
+	$(call TIMED,6_gds) tclsh flow/stream.tcl $(BUILD) > $(BUILD)/6_gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/6_gds.log; exit 1; }
+	@tail -3 $(BUILD)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Checks on demand

@@ -12,9 +12,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # shift period instead of being timed against a core_clk cycle.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
 
-# In test mode the reset ports reach the port gating directly. That path
-# exists only in shift, where it has a whole shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [all_outputs]
+# In test mode the reset ports drive the synchronized resets and the port
+# gating directly. Those paths exist only in shift, where they have a whole
+# shift period, and the ports' functional paths end at the synchronizers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Implementation fanout limit
 set_max_fanout 24 [current_design]

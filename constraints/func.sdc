@@ -95,11 +95,13 @@ set_output_delay {*}$core_edge -min 0   $scheduler_outputs
 # core_clk: test ports (south)
 # ----------------------------------------------------------------------------
 
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Chains 0 to 6 hold core_clk registers and chain 7 the cfg_clk registers
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max 375 $test_inputs
 set_input_delay  {*}$core_edge -min 0   $test_inputs
-set_output_delay {*}$core_edge -max 375 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 375 $test_outputs
+set_output_delay {*}$core_edge -min 0   $test_outputs
 
 # ----------------------------------------------------------------------------
 # cfg_clk: register port (south)
@@ -113,6 +115,11 @@ set_input_delay  {*}$cfg_edge -max 4000 $register_inputs
 set_input_delay  {*}$cfg_edge -min 0    $register_inputs
 set_output_delay {*}$cfg_edge -max 4000 $register_outputs
 set_output_delay {*}$cfg_edge -min 0    $register_outputs
+
+set_input_delay  {*}$cfg_edge -max 3000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$cfg_edge -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_edge -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_edge -min 0    [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

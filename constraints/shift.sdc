@@ -58,7 +58,8 @@ set core_inputs [get_ports {
     pln0_hdr_valid pln0_hdr_data[*] pln1_hdr_valid pln1_hdr_data[*]
     dma_plc_ready
     sch_rd_valid sch_rd_desc[*] sch_req_ready sch_cpl_ready sch_rtx_ready
-    scan_en test_mode scan_in[*]
+    scan_en test_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     core_rst_n
 }]
 set core_outputs [get_ports {
@@ -66,7 +67,7 @@ set core_outputs [get_ports {
     dma_plc_valid dma_plc_desc[*]
     sch_rd_ready sch_req_valid sch_req_hdr[*]
     sch_cpl_valid sch_cpl_data[*] sch_rtx_valid sch_rtx_data[*]
-    scan_out[*]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
 }]
 set_input_delay  {*}$core_edge -max 3000 $core_inputs
 set_input_delay  {*}$core_edge -min 0    $core_inputs
@@ -79,8 +80,9 @@ set_output_delay {*}$core_edge -min 0    $core_outputs
 
 set cfg_edge [at_mean_arrival cfg_clk]
 
-set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] cfg_rst_n}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+# Chain 7 holds the cfg_clk registers
+set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] cfg_rst_n scan_in[7]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 set_input_delay  {*}$cfg_edge -max 3000 $register_inputs
 set_input_delay  {*}$cfg_edge -min 0    $register_inputs
 set_output_delay {*}$cfg_edge -max 3000 $register_outputs

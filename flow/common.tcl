@@ -84,6 +84,141 @@ proc open_stage {odb} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The macros have typical views only, so both corners read the same file.
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's clock default.
+proc read_stage_constraints {} {
+    read_flow_constraints
+    set_wire_rc -clock -layer $::cts_wire_layer
+}
+
+proc open_corner_stage {odb} {
+    read_db $odb
+    read_corner_views
+    read_stage_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# FILLERxp5 is off the cell list, so a single-site gap could never be filled.
+proc count_site_gaps {} {
+    set site  [dbu $::site_width]
+    set spans [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set gaps 0
+    dict for {y list} $spans {
+        set previous {}
+        foreach span [lsort -integer -index 0 $list] {
+            if {$previous ne "" && [lindex $span 0] - $previous == $site} {
+                incr gaps
+            }
+            set previous [lindex $span 1]
+        }
+    }
+    return $gaps
+}
+
+proc legalize {} {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    set gaps [count_site_gaps]
+    if {$gaps} {
+        error "$gaps single-site gaps left by detailed placement"
+    }
+}
+
+proc set_upper_layer_rc {} {
+    dict for {layer resistance} $::upper_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+
+# Setup at the slow corner and hold at the fast corner, functional mode and
+# with the test inputs free
+proc report_corner_timing {file} {
+    set channel [open $file w]
+    close $channel
+    foreach {label value} {func 0 flow free} {
+        if {$value ne "free"} {
+            set_case_analysis $value [get_ports {scan_en test_mode}]
+        }
+        set setup_wns [sta::worst_slack -max -corner slow]
+        set setup_tns [sta::total_negative_slack -max -corner slow]
+        set hold_wns  [sta::worst_slack -min -corner fast]
+        set hold_tns  [sta::total_negative_slack -min -corner fast]
+        set summary [format "setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
+            $setup_wns $setup_tns $hold_wns $hold_tns]
+        puts "$label $summary"
+        utl::redirectFileAppendBegin $file
+        puts "mode $label: $summary"
+        report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack -fields {slew cap fanout} -digits 1
+        utl::redirectFileEnd
+        if {$value ne "free"} {
+            unset_case_analysis [get_ports {scan_en test_mode}]
+        }
+    }
+}
+
+# Insertion and skew over every register and macro clock pin, late arrivals
+# at the slow corner
+proc report_clock_arrivals {file} {
+    set channel [open $file w]
+    foreach clock [all_clocks] {
+        set arrivals {}
+        set macros {}
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            set arrival [get_property $pin arrival_max_rise]
+            lappend arrivals $arrival
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+                lappend macros $arrival
+            }
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        set sorted [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set line [format "clock %-8s sinks %6d  insertion %6.1f ps  skew %6.1f ps  mean %6.1f ps" \
+            [get_name $clock] [llength $arrivals] [lindex $sorted end] \
+            [expr {[lindex $sorted end] - [lindex $sorted 0]}] $mean]
+        if {[llength $macros]} {
+            set macro_mean [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}]
+            append line [format "  macro lead %5.1f ps (%.1f to %.1f)" [expr {$mean - $macro_mean}] \
+                [expr {$mean - [tcl::mathfunc::max {*}$macros]}] [expr {$mean - [tcl::mathfunc::min {*}$macros]}]]
+        }
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Macros and queries
+# ----------------------------------------------------------------------------
+
 # Macros by master and instance name, never by full path
 proc find_macro {master suffix} {
     set found {}
@@ -146,6 +281,7 @@ proc report_utilization {file} {
     puts $channel [format "cell_area_um2   %.1f" $cells]
     puts $channel [format "macro_area_um2  %.1f" $macros]
     puts $channel [format "utilization_pct %.2f" [expr {100.0 * $ratio}]]
+    puts $channel [format "instances       %d" [llength [$block getInsts]]]
     close $channel
     puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
         [expr {100.0 * $ratio}] $cells $macros $core_area]

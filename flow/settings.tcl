@@ -11,7 +11,7 @@ set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set top          rdt_tracker
-set threads      8
+set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # LVT comes first because it gives the flops and clock buffers.
 set vt_order     {L R SL}
@@ -33,6 +33,7 @@ proc corner_libs {corner} {
 }
 
 set slow_libs    [corner_libs SS]
+set fast_libs    [corner_libs FF]
 set flop_lib     $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 set macro_names  {fakeram_256x64 fakeram_256x128 fakeram7_2048x39}
@@ -134,3 +135,79 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set power_layers     {M8 M9}
 set place_density    0.65
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains by clock domain, each list naming its scan_in and scan_out bits
+set scan_chains {
+    core_clk {0 1 2 3 4 5 6}
+    cfg_clk  {7}
+}
+set scan_band        5.0
+set scan_sync_first  {*_sync.meta*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer  BUFx24_ASAP7_75t_SL
+set cts_buffers      {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_gate_vt      SL
+set cts_wire_layer   M5
+set cts_cluster_size 30
+set cts_cluster_um   60
+
+# Delay chains of the tree builder are trimmed toward the latest register
+# that no chain feeds, keeping each chain's earliest register in the window.
+set cts_trim_rounds  4
+set cts_trim_slack   5.0
+set cts_trim_window  60.0
+
+# SRAM clock pins lead the mean register arrival
+set sram_clock_lead      40.0
+set sram_clock_reach     60.0
+set sram_clock_rounds    8
+set sram_clock_tolerance 10.0
+set sram_delay_buffer    BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin     0.0
+set hold_margin      10.0
+set hold_buffer      BUFx2_ASAP7_75t_R
+set repair_tns_pct   100
+set max_buffer_pct   20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_min_layer  M2
+set route_max_layer  M7
+set grt_adjustment   {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set antenna_rounds   3
+set drt_end_iteration 64
+
+# M8 and M9 carry no resistance in the platform's RC table, so reports that
+# walk the grid take the extraction rules' values.
+set upper_layer_rc   {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Fill and stream
+# ----------------------------------------------------------------------------
+
+set fill_cells {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+    TAPCELL_WITH_FILLER_ASAP7_75t_R FILLER_ASAP7_75t_R
+}
+set gds_files {}
+foreach vt $vt_order {
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_map    $platform_dir/KLayout/asap7.lyt
+set layer_props  $platform_dir/KLayout/asap7.lyp

@@ -1,0 +1,338 @@
+# ============================================================================
+# cts.tcl : clock tree, SRAM clock lead and timing repair
+# ============================================================================
+
+source flow/common.tcl
+
+open_corner_stage $build_dir/3_place.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own and clocks them far from
+# the registers. Each SRAM gate is taken off the tree here and hung back on
+# it once the register tree stands.
+set sram_gates {}
+foreach macro [macro_insts] {
+    set pin [$macro findITerm clk]
+    set net [$pin getNet]
+    set gate ""
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            set gate [$driver getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock of [$macro getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates [list $macro $pin $net $gate [$gate_clock getNet]]
+    $pin disconnect
+    $gate_clock disconnect
+}
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Every clock gate takes the tree's threshold, since two stacked gates sit
+# on most paths of the tree.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> base]} {
+        set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$cts_gate_vt]
+        if {$master eq "NULL"} {
+            error "no ${base}_ASAP7_75t_$cts_gate_vt for [$inst getName]"
+        }
+        $inst swapMaster $master
+        incr swapped
+    }
+}
+puts "cts: $swapped clock gates on ${cts_gate_vt}VT"
+
+# Dummy loads are left out because the tree builder looks for them among
+# cells that the run-time LEFs do not carry.
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_um \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The tree builder puts its root buffer at the middle of the sinks, so the
+# weak port driver of the constraints would charge a long wire. A root
+# buffer at each clock pin takes that wire instead.
+set core [$block getCoreArea]
+foreach clock {core_clk cfg_clk} {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $cts_root_buffer -net $clock \
+        -location [list [microns $x] [microns $y]] -buffer_name clkbuf_pin_$clock
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains trimmed
+# ----------------------------------------------------------------------------
+
+# The tree builder pads every branch up to its deepest one and overshoots on
+# some. A delay buffer is removed from a chain whose registers all arrive
+# later than the latest register that no delay chain feeds, by more than the
+# buffer's own delay.
+set ::clock_tree_built 1
+read_stage_constraints
+estimate_parasitics -placement
+
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+            return [$pin getNet]
+        }
+    }
+    return "NULL"
+}
+
+for {set round 0} {$round < $cts_trim_rounds} {incr round} {
+    set free_max 0.0
+    set chains [dict create]
+    foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set lowest ""
+        set net [$db_pin getNet]
+        while {$lowest eq "" && $net ne "NULL" && ![llength [$net getBTerms]]} {
+            set inst [driver_of $net]
+            if {$inst eq ""} {
+                break
+            }
+            if {[string match delaybuf* [$inst getName]]} {
+                set lowest [$inst getName]
+            }
+            set net [clock_input $inst]
+        }
+        if {$lowest eq ""} {
+            set free_max [expr {max($free_max, $arrival)}]
+        } elseif {![dict exists $chains $lowest]} {
+            dict set chains $lowest [list $arrival $arrival]
+        } else {
+            lassign [dict get $chains $lowest] early late
+            dict set chains $lowest [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+        }
+    }
+    set removed {}
+    dict for {name span} $chains {
+        lassign $span early late
+        set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        if {$late - $step > $free_max - $cts_trim_slack && $early - $step > $free_max - $cts_trim_window} {
+            lappend removed $name
+        }
+    }
+    puts "cts: trim round $round, latest free register [format %.1f $free_max] ps, [llength $removed] delay buffers removed"
+    if {![llength $removed]} {
+        break
+    }
+    remove_buffers {*}$removed
+    estimate_parasitics -placement
+}
+write_db $build_dir/4_cts_tree.odb
+
+# ----------------------------------------------------------------------------
+# SRAM clocks hung on the register tree
+# ----------------------------------------------------------------------------
+
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The gate that a clock net sits behind, or its port. A tap must sit behind
+# the same gate as the SRAM gate's own clock, or the macro would lose its
+# clock whenever another unit is idle.
+proc gating_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? "" : [$driver getName]}]
+        }
+        set net [clock_input $driver]
+    }
+    return ""
+}
+
+proc connect_clock {gate net} {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+}
+
+foreach entry $sram_gates {
+    lassign $entry macro pin net gate old_net
+    $pin connect $net
+}
+
+# Taps are the outputs of the tree's buffers, each with its place, arrival
+# and the gate it sits behind.
+estimate_parasitics -placement
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $cts_buffers} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+        continue
+    }
+    lappend taps [list [$output getNet] [pin_arrival $inst Y] [center_of $inst] [gating_root [$output getNet]]]
+}
+
+proc taps_near {gate root} {
+    lassign [center_of $gate] gate_x gate_y
+    set found {}
+    foreach tap $::taps {
+        lassign $tap net arrival location tap_root
+        lassign $location tap_x tap_y
+        set distance [microns [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
+        if {$tap_root eq $root} {
+            lappend found [list $net $arrival $distance]
+        }
+    }
+    return $found
+}
+
+# Each gate first goes to its nearest tap, where its own delay is measured.
+set plans {}
+foreach entry $sram_gates {
+    lassign $entry macro pin net gate old_net
+    set root [gating_root $old_net]
+    set candidates [taps_near $gate $root]
+    if {![llength $candidates]} {
+        error "no clock tap behind $root for [$gate getName]"
+    }
+    connect_clock $gate [lindex [lsort -real -index 2 $candidates] 0 0]
+    lappend plans [list $macro $gate $candidates]
+}
+estimate_parasitics -placement
+set mean [mean_register_arrival [get_clocks core_clk]]
+
+# It then moves to the latest tap within reach that is not later than its
+# target, and delay buffers at its clock pin make up the rest of the lead.
+foreach plan $plans {
+    lassign $plan macro gate candidates
+    set gate_delay [expr {[pin_arrival $macro clk] - [pin_arrival $gate CLK]}]
+    set target [expr {$mean - $sram_clock_lead - $gate_delay}]
+    set best ""
+    set best_arrival 0.0
+    foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate net arrival distance
+        if {$distance <= $sram_clock_reach && ($best eq "" || $arrival <= $target)} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+
+    # With no tap early enough in reach, the nearest early enough tap serves
+    if {$best eq "" || $best_arrival > $target} {
+        set nearest 1e9
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            if {$arrival <= $target && $distance < $nearest} {
+                set best $net
+                set nearest $distance
+            }
+        }
+    }
+    if {$best ne ""} {
+        connect_clock $gate $best
+    }
+}
+
+set sram_delays 0
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach plan $plans {
+        lassign $plan macro gate candidates
+        set early [expr {$mean - [pin_arrival $macro clk] - $sram_clock_lead}]
+        if {$early > $sram_clock_tolerance} {
+            lassign [center_of $gate] x y
+            set name sram_clock_delay_[incr ::sram_delays]
+            insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+}
+estimate_parasitics -placement
+
+set mean [mean_register_arrival [get_clocks core_clk]]
+foreach plan $plans {
+    lassign $plan macro gate candidates
+    puts [format "cts: %-28s clock %6.1f ps, lead %5.1f ps" [string map {\\ {}} [$macro getName]] \
+        [pin_arrival $macro clk] [expr {$mean - [pin_arrival $macro clk]}]]
+}
+report_clock_arrivals $build_dir/4_cts_clock_tree.txt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+legalize
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+
+legalize
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports and save
+# ----------------------------------------------------------------------------
+
+report_clock_arrivals $build_dir/4_cts_clock.txt
+report_corner_timing $build_dir/4_cts_timing.txt
+report_utilization $build_dir/4_cts_util.txt
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,64 @@
+# ============================================================================
+# global_route.tcl : global route, repair on its parasitics, antennas
+# ============================================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+open_corner_stage $build_dir/4_cts.odb
+source flow/routed.tcl
+
+set block [ord::get_db_block]
+set summary [open $build_dir/5_grt_summary.txt w]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_layers
+dict for {layer adjustment} $grt_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route_checked $build_dir/5_grt_congestion.rpt $build_dir/5_grt_failed.odb
+puts $summary "global route overflow 0 (first pass)"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_timing $build_dir/5_grt_before_repair_timing.txt
+
+repair_design
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing $build_dir/5_grt_timing.txt
+report_clock_arrivals $build_dir/5_grt_clock.txt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas_checked $antenna_rounds
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+report_utilization $build_dir/5_grt_util.txt
+puts $summary [string trim [read_file $build_dir/5_grt_clock.txt]]
+puts $summary [string trim [read_file $build_dir/5_grt_util.txt]]
+close $summary
+write_db $build_dir/5_grt.odb
+
