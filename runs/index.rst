@@ -23,10 +23,12 @@ r01   ``f785c53``  before       Detailed place.  +21.9    0                     
                    ``c22b602``
 r02   ``569f811``  ``c22b602``  Detailed place.  +26.4    0                               7,405
 r03   ``569f811``  ``300775e``  Global place.    +26.2    0                               7,404
+r04   ``569f811``  ``32e30ba``  Global route     -149.9   -756.4   +9.4   0                     8,928
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
-Clocks are ideal in both runs, so the slack leaves out skew and the macro
-clock lead. The records are given in the table below.
+Clocks are ideal in r01 to r03, so their slack leaves out skew and the
+macro clock lead. r04 has a built tree, and its TNS is from before the
+repair after global route. The records are given in the table below.
 
 ====== =========================== ===========================================
 Run    Record                      Decision
@@ -40,4 +42,8 @@ r03    this table                  ``.ci/run`` in a fresh clone of ``300775e``
                                    repeats r02 through global placement
                                    exactly (WNS +26.2 ps, utilization 53.87%)
                                    and passes in 21 minutes
+r04    ``r04_clock_tree.rst``      The unit clock gates of the input units are
+                                   enabled by their ready; the tree must be
+                                   rebuilt to the plan before hold repair is
+                                   judged again
 ====== =========================== ===========================================
