@@ -11,37 +11,41 @@ restricted cell list at 800 MHz.
 
 <img src="runs/r02_placed_small.png" alt="Placed trial netlist, run r02" width="300">
 
-The picture is the placed trial netlist of run r02: ways on the west edge,
+The picture is the placed netlist of run r02: ways on the west edge,
 window pairs on the south edge, the context table in the north-east corner.
 
 ## State
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-detailed placement exist at full size. Clock tree, routing, GDS and the full
-`signoff` run are open. The figures below come from RTL commit `569f811`
-with the flow at `c22b602` (run r02) and from the testbench at `1c466b5`.
+The design is **not signed off**. The RTL and its testbench are complete at
+full size and pass under `signoff` (lock, design, bench, coverage, mutants)
+at commit `ef4ba84`. The flow has taken the RTL of `569f811` through scan
+stitching, clock tree and global route (run r04). Detailed routing, the
+final netlist, GDS and the full `signoff` run have not completed. RTL freeze
+has not been declared. Each figure below names its run, and the runs are in
+`runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | WNS +26.4 ps, ideal clocks | r02 placed | open: not routed |
-| Hold at FF | 8 ps uncertainty | not measured | | open |
-| cfg_clk, scan shift | 10 ns | not measured | | open |
-| Port budgets | 500 / 560 / 690 ps, 4 ns | constraints pass `signoff --early` | r02 | open: not timed after routing |
-| Clock skew, insertion | 80 ps, 350 ps | no clock tree yet | | open |
-| Response rate | 2.0 cycles per header | 2.000 | bench `workload` | met |
-| Read rate | 2.0 cycles per read | 2.000 | bench `workload` | met |
-| Header to placement latency | 8 cycles | 8 | bench `latency` | met |
-| SLVT share | 32% of instances | 3.44% | r02 placed | met at placement |
-| Off-list instances | 0 | 0 | r02 placed | open: final netlist not audited |
-| Flops behind clock gates | 90% | 88.1% by the synthesis report | r02 | open |
-| Idle standard-cell power | 15% of full load | not measured | | open |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +26.4 ps placed with ideal clocks; -149.9 ps after the tree, on a port-to-clock-gate path since removed in `ef4ba84` | r02, r04 | open |
+| Hold at FF | 8 ps uncertainty | +9.4 ps after global route, with 10,097 hold buffers | r04 | open |
+| Clock insertion, skew | 350 ps, 80 ps | 604 ps, 167 ps | r04 | missed |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 224 ps, skew 18 ps; shift not timed | r04 | open |
+| Port budgets | 500 / 560 / 690 ps, 4 ns | constraints pass `signoff --early` | r03 | open until routed |
+| Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `ef4ba84` | met |
+| Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `ef4ba84` | met |
+| Header to placement latency | 8 cycles | 8 | bench `latency` at `ef4ba84` | met |
+| Flops behind clock gates | 90% | 99.2% | `make gating-share`, r02 | met at placement |
+| Idle standard-cell power | 15% of full load | 3.96% placed, 8.82% with the tree, estimated parasitics | `make idle-power`, r02 and r04 | open until routed |
+| SLVT share | 32% of instances | 3.44% | r02 | met at placement |
+| Off-list instances | 0 | 0 | r02 | open: final netlist not audited |
 | Static IR drop | 3% per rail | not measured | | open |
 | Starting utilization, outline | 53%, 2:3 portrait | 52.97%, 157.788 x 236.790 um | r02 | met |
-| Placed instances | about 50,000 | 46,334 cells and 5,258 taps before the clock tree | r02 | see runs/r02 |
+| Placed instances | about 50,000 | 46,334 cells before the tree, 58,817 after it (64,075 with taps) | r02, r04 | over: hold buffers |
+| Four-state reset, control outputs | no unknown | none | `make reset-sim` at `ef4ba84` | met |
 
-`signoff` results at `1c466b5`: lock, design, bench (11 runs), coverage and
-mutants (26 of 30, and 16 of 20 in control logic) pass. The other checks have
-not been run. The open items are listed in `signoff/pending`.
+The open items are listed in `signoff/pending`. The figures of r02 to r04
+come from RTL `569f811`, before the base-write buffer and clock-gate fixes of
+`ef4ba84`, which have not been through the flow yet.
 
 ## Layout of the repository
 
@@ -69,5 +73,6 @@ project's sign-off. `build/` holds every result.
 | `make ci` | The test command: bench, coverage and mutants under `signoff`, the flow through global placement with its checks, the floorplan rules and `signoff --early` |
 | `make bench` | Every testbench run, built directly with Verilator |
 | `make test` | Bench, coverage and mutants under `signoff` |
-| `make synth`, `floorplan`, `pdn`, `place` | Flow stages; each saves a database and reruns only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | Flow stages; each saves a database and reruns only when its inputs' content changes |
+| `make checks` | The project's own checks: four-state reset simulation, gated-flop share, idle power, clock skew and insertion |
 | `make model` | The two Murphi models (needs the Debian package `rumur`; not run in CI) |
