@@ -235,3 +235,13 @@ check-floorplan: $(BUILD)/3_place.odb
 
 audit: $(BUILD)/3_place.odb
 	AUDIT_INPUT=$(BUILD)/3_place.odb CELL_LIST=$(BUILD)/cell_list.txt $(OPENROAD) scripts/audit_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage to GDS, the project's checks on the final database,
+# then the signoff command on the whole design
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: signoff-flow
+	$(MAKE) checks GATING_ODB=$(BUILD)/6_final.odb POWER_ODB=$(BUILD)/6_final.odb CLOCK_ODB=$(BUILD)/6_final.odb
+	signoff run signoff/rdt_tracker.toml
