@@ -24,6 +24,7 @@ r01   ``f785c53``  before       Detailed place.  +21.9    0                     
 r02   ``569f811``  ``c22b602``  Detailed place.  +26.4    0                               7,405
 r03   ``569f811``  ``300775e``  Global place.    +26.2    0                               7,404
 r04   ``569f811``  ``32e30ba``  Global route     -149.9   -756.4   +9.4   0                     8,928
+r05   ``ef4ba84``  ``32e30ba``  Global place.    +47.9    0                               7,526
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -46,4 +47,8 @@ r04    ``r04_clock_tree.rst``      The unit clock gates of the input units are
                                    enabled by their ready; the tree must be
                                    rebuilt to the plan before hold repair is
                                    judged again
+r05    this table                  ``.ci/run`` in a fresh clone of ``32e30ba``
+                                   passes with the fixed RTL: 47,175
+                                   synthesized cells, utilization 53.93% and
+                                   +47.9 ps after global placement
 ====== =========================== ===========================================
