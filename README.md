@@ -26,7 +26,7 @@ has not been declared. Each figure below names its run, and the runs are in
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +26.4 ps placed with ideal clocks; -149.9 ps after the tree, on a port-to-clock-gate path since removed in `ef4ba84` | r02, r04 | open |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | -149.9 ps after the tree, on a port-to-clock-gate path since removed; +47.9 ps after global placement with that fix, ideal clocks | r04, r05 | open |
 | Hold at FF | 8 ps uncertainty | +9.4 ps after global route, with 10,097 hold buffers | r04 | open |
 | Clock insertion, skew | 350 ps, 80 ps | 604 ps, 167 ps | r04 | missed |
 | cfg_clk, scan shift | 10 ns | cfg_clk insertion 224 ps, skew 18 ps; shift not timed | r04 | open |
@@ -45,7 +45,8 @@ has not been declared. Each figure below names its run, and the runs are in
 
 The open items are listed in `signoff/pending`. The figures of r02 to r04
 come from RTL `569f811`, before the base-write buffer and clock-gate fixes of
-`ef4ba84`, which have not been through the flow yet.
+`ef4ba84`. Those fixes have been through the flow only to global placement
+(r05, the CI run of `32e30ba`).
 
 ## Layout of the repository
 
