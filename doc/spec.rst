@@ -888,8 +888,34 @@ is stated in section 13.4. Each counterexample becomes a testbench case.
 13.4 Model checking results
 ---------------------------
 
-The results of both models, with their counterexamples and reductions, are
-entered here from the model runs.
+``make model`` runs three checks with ``rumur`` outside CI. The results of
+the run at the commit that adds the models are given in the table below.
+Each ended with no error found.
+
+=================== ================================ ========= ============ ======
+Run                 Size                             States    Rules fired  Time
+=================== ================================ ========= ============ ======
+``protocol``        as set in ``model/protocol.m``   1,289,643 11,953,503   130 s
+``pipeline``        2 ways of 2 slots, 2 keys, one   1,407,689 7,539,371    185 s
+                    stash entry, 3-segment messages
+``pipeline_stash``  1 slot per way, 3 keys,          932,315   4,656,224    99 s
+                    2-segment messages sliding by
+                    one
+=================== ================================ ========= ============ ======
+
+The protocol model checks one live message per key, that every live message
+is hashed with the live seeds, that a live message owns an open read, that
+a window equals the placed segments, and that the system drains. The
+pipeline model checks that a free slot has a clear window row, that slots
+hold live messages each once, that a live message is in its slot or the
+stash, that no header matches a slot held by another message, and that the
+pipeline and the base-write buffer drain.
+
+The pipeline model still has the two-entry base-write buffer in which
+buffered writes go ahead of an insert. It has not been brought to the
+four-entry buffer held by count of section 3.4, so it does not cover the
+fix of review finding DR-21. The counterexamples met while the models were
+written are not recorded here.
 
 13.5 Sign-off and project scripts
 ---------------------------------

@@ -1,0 +1,64 @@
+# ============================================================================
+# model.mk : Murphi checks of the protocol and the response pipeline
+# ============================================================================
+
+MODEL_BUILD   := build/model
+MODEL_THREADS := 2
+RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuttering
+MODEL_CFLAGS  := -O2 -mcx16 -pthread
+MODEL_RUNS    := protocol pipeline pipeline_stash
+
+.PHONY: model
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+	@grep -H "states, .* rules fired" $^
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The stash needs three keys. With two slots a way that is too many states,
+# so this run trades the second slot for the third key and shortens the
+# message to two segments in steps of one.
+STASH_SIZES := INDEXES:1 KEYS:3 LENGTH:2 STEP:1
+
+$(MODEL_BUILD)/pipeline_stash.m: model/pipeline.m
+	@mkdir -p $(@D)
+	cp $< $@.new
+	for size in $(STASH_SIZES); do \
+	  name=$${size%%:*}; value=$${size#*:}; \
+	  sed -i "s/^\(  $$name *: \)[0-9]*;$$/\1$$value;/" $@.new; \
+	  grep -q "^  $$name *: $$value;$$" $@.new || exit 1; \
+	done
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Verifiers
+# ----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/protocol.c $(MODEL_BUILD)/pipeline.c: $(MODEL_BUILD)/%.c: model/%.m
+	@mkdir -p $(@D)
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	cc $(MODEL_CFLAGS) -o $@ $<
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A run passes only when the verifier exits cleanly and says so. Its log is
+# kept only on a pass, so a failed model is checked again on the next call.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
+	@echo "model $*"
+	@./$< > $@.run 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "No error found" $@.run; then \
+	  mv $@.run $@; \
+	else \
+	  grep -v "states explored in\|liveness constraints proved" $@.run | tail -60; \
+	  echo "model $*: failed, full output in $@.run"; \
+	  exit 1; \
+	fi
