@@ -51,7 +51,7 @@ The findings are given in the table below. Runs set in code type, such as
      - Valid bits are sampled with the read in S0 and must be set in both S0
        and S2 (Specification, section 3.2).
      - ``slot_reuse`` run, pipeline model
-     - Bench part closed: ``slot_reuse`` passes at ``1c466b5``. Pipeline model not yet run
+     - Bench part closed: ``slot_reuse`` passes at ``1c466b5``. Pipeline model passes, on the buffer before the DR-21 fix
    * - DR-02
      - The stash and the candidates in ways 0, 1 and 3 are full and way 2 is
        free, but the header in S4 hit way 2. The old rule kept inserts out of
@@ -62,7 +62,7 @@ The findings are given in the table below. Runs set in code type, such as
        a full buffer holds response issue (Specification, sections 3.1 and
        3.2).
      - ``collisions`` run with this occupancy, pipeline model
-     - Bench part closed: ``collisions`` passes at ``1c466b5``. Pipeline model not yet run
+     - Bench part closed: ``collisions`` passes at ``1c466b5``. Pipeline model passes, on the buffer before the DR-21 fix
    * - DR-03
      - The retransmit record of an eviction needed a window read, and the
        frame had no phase for it.
@@ -93,7 +93,7 @@ The findings are given in the table below. Runs set in code type, such as
        (Interface, section 5.1).
      - ``aging`` run with retransmit back-pressure across several epochs and
        with evictions blocked by headers in flight, pipeline model
-     - Bench part closed: ``aging`` passes at ``1c466b5``. Pipeline model not yet run
+     - Bench part closed: ``aging`` passes at ``1c466b5``. Pipeline model passes, on the buffer before the DR-21 fix
    * - DR-06
      - An eviction freed the valid bit at once, but its row clear waited for
        a free phase B in its window. A message inserted into the slot read
