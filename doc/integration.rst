@@ -50,8 +50,12 @@ leaves such headers unmatched.
 The scheduler gets no completion or retransmit record for a read that was
 open at a core reset. It sees ``sch_rd_ready`` low while the block clears its
 memories and through the quiet period, which lasts up to about 2.46 ms at the
-largest register settings (Specification, section 6.3). A configuration reset
-alone does not disturb traffic.
+largest register settings (Specification, section 6.3). The scheduler must
+treat every read that it had open as lost and issue it again after the quiet
+period. The response lifetime, from the transfer of a request header to the
+arrival of its responses at the plane inputs, must stay below the quiet
+period, and a later response must be dropped before it reaches the block.
+A configuration reset alone does not disturb traffic.
 
 2. Data Ports
 =============

@@ -895,10 +895,10 @@ Each ended with no error found.
 =================== ================================ ========= ============ ======
 Run                 Size                             States    Rules fired  Time
 =================== ================================ ========= ============ ======
-``protocol``        as set in ``model/protocol.m``   1,289,643 11,953,503   130 s
-``pipeline``        2 ways of 2 slots, 2 keys, one   1,407,689 7,539,371    185 s
+``protocol``        as set in ``model/protocol.m``   1,289,643 11,953,503   133 s
+``pipeline``        2 ways of 2 slots, 2 keys, one   1,407,689 7,539,371    212 s
                     stash entry, 3-segment messages
-``pipeline_stash``  1 slot per way, 3 keys,          932,315   4,656,224    99 s
+``pipeline_stash``  1 slot per way, 3 keys,          932,315   4,656,224    96 s
                     2-segment messages sliding by
                     one
 =================== ================================ ========= ============ ======
@@ -911,11 +911,57 @@ hold live messages each once, that a live message is in its slot or the
 stash, that no header matches a slot held by another message, and that the
 pipeline and the base-write buffer drain.
 
-The pipeline model still has the two-entry base-write buffer in which
-buffered writes go ahead of an insert. It has not been brought to the
-four-entry buffer held by count of section 3.4, so it does not cover the
-fix of review finding DR-21. The counterexamples met while the models were
-written are not recorded here.
+The pipeline model has the four-entry base-write buffer held by count of
+section 3.4. At these sizes the buffer never holds more than one entry, so
+the count-based hold, the oldest-first draining and the drop of an entry
+when its slot completes or is evicted are not covered by the models. The
+bench case of inserts against sliding headers is their only coverage. The
+protocol model counts time in ticks of ``EPOCH_LENGTH``, treats the table as
+a set with no hashing, and has one destination and two reads. The pipeline
+model gives each key its slot index in each way at insert, and leaves out
+the planes, the output FIFO holds, the starved scan read, the four-frame
+eviction hold and the seed-apply hold.
+
+The counterexamples met while the models were written, and the decisions
+that they forced, are given in the table below.
+
+=============================== ===============================================
+Counterexample                  Decision
+=============================== ===============================================
+A response from before a core   The response lifetime counts from the transfer
+reset waits in a plane input    of a request header on ``sch_req`` to the issue
+past the quiet period and       of a response header into the pipeline, so it
+matches the reused message ID   includes the fabric, the receive pipeline and
+                                the plane input buffers. The system must keep
+                                it below the quiet period. A response that
+                                would arrive later must be dropped before it
+                                reaches the tracker.
+With the retransmit FIFO full,  Intake stays closed until the expired message
+intake reopens when the FIFO    has been evicted, not only until the FIFO has
+gains room, and a message ID    room. The RTL reopens on room, which the 6%
+is reused while its old         margin of section 6.3 covers at full size.
+message is still live           This difference is open.
+A descriptor takes its ID and   A descriptor holds its message ID from the
+waits for a slot while a later  context read until its insert, and no later
+descriptor to the same          descriptor takes an ID meanwhile.
+destination takes the next one
+A late header is issued in the  The S0 valid sample keeps a refilled slot from
+phase A of the completing S4    matching. The S2 recheck is a second guard.
+and hits the freed slot
+A scan candidate whose slot     A message read by the scan is dropped from the
+completes is evicted after the  eviction when a completion frees its slot
+slot is filled again            first.
+=============================== ===============================================
+
+Planted faults in copies of the models were each caught: the S0 valid
+sample dropped (DR-01), the eviction ignoring a header in S1, missing
+forwarding from the update before or from the buffer, completion writing
+back a shifted bitmap instead of zeros, a stash insert that keeps the old
+bitmap, no row clear at eviction (DR-06), a stale retransmit base, a quiet
+period one epoch short or absent (DR-09), a seed apply that does not wait
+for the descriptor in flight (DR-11), and an epoch that advances past an
+expired message (DR-05). Dropping the S2 recheck alone gave no
+counterexample, nor did dropping a buffer entry at completion or eviction.
 
 13.5 Sign-off and project scripts
 ---------------------------------

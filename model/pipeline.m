@@ -23,7 +23,7 @@ const
   LENGTH  : 3;
   WINDOW  : 2;
   STEP    : 2;
-  DEPTH   : 2;
+  DEPTH   : 4;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -433,8 +433,10 @@ var n1: header; n3: header;
     wb_way: way_id; wb_index: index_id;
     evict: boolean; holding: boolean; record_base: base_step;
     ins_found: boolean; ins_stash: boolean; ins_way: way_id; ins_index: index_id;
-    yield: boolean; w: way_id; granted: boolean; k: key_id;
+    w: way_id; k: key_id; merged: boolean; drained: boolean; direct: boolean;
+    drain_way: way_id;
     live: array[entry_id] of boolean;
+    fresh: array[entry_id] of boolean;
     kept: array[0..DEPTH] of base_write;
     kept_count: 0..DEPTH+1;
     way_busy: array[way_id] of boolean;
@@ -558,8 +560,10 @@ begin
   endif;
 
   -- Base-write buffer: drops and merge
+  merged := false;
   for e: entry_id do
     live[e] := buffer[e].valid;
+    fresh[e] := false;
     if live[e] & free_done & at_slot(last.loc, buffer[e].way, buffer[e].index) then
       live[e] := false;
     endif;
@@ -569,58 +573,59 @@ begin
     endif;
     if live[e] & new_write & buffer[e].way = wb_way & buffer[e].index = wb_index then
       buffer[e].base := last.base;
-      new_write := false;
+      fresh[e] := true;
+      merged := true;
     endif;
   end;
 
-  -- A full buffer writes ahead of an insert into one of its ways
-  yield := false;
-  if ins_found & !ins_stash & buffer_count() = DEPTH then
-    for e: entry_id do
-      if live[e] & buffer[e].way = ins_way then yield := true; endif;
-    end;
-  endif;
-
-  -- One write per way: insert, buffer in order, then the S5 write
-  for v: way_id do
-    way_busy[v] := ins_found & !ins_stash & !yield & ins_way = v;
-  end;
-  undefine kept;
-  kept_count := 0;
+  -- The oldest entry whose way the insert leaves free is written
+  drained := false;
   for e: entry_id do
-    if live[e] then
-      if way_busy[buffer[e].way] then
-        kept[kept_count] := buffer[e];
-        kept_count := kept_count + 1;
-      else
-        way_busy[buffer[e].way] := true;
-        way_base[buffer[e].way][buffer[e].index] := buffer[e].base;
-        if scan.held & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
-          scan.base := buffer[e].base;
-        endif;
+    if live[e] & !fresh[e] & !drained
+       & !(ins_found & !ins_stash & ins_way = buffer[e].way) then
+      drained := true;
+      drain_way := buffer[e].way;
+      live[e] := false;
+      way_base[buffer[e].way][buffer[e].index] := buffer[e].base;
+      if scan.held & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
+        scan.base := buffer[e].base;
       endif;
     endif;
   end;
-  if new_write then
-    granted := !way_busy[wb_way] & !(ins_found & !ins_stash & ins_way = wb_way);
+
+  -- A new write goes straight only to a free way with nothing waiting
+  if new_write & !merged then
+    direct := !(ins_found & !ins_stash & ins_way = wb_way);
     for e: entry_id do
-      if live[e] & buffer[e].way = wb_way then granted := false; endif;
+      if buffer[e].valid & buffer[e].way = wb_way then direct := false; endif;
     end;
-    if granted then
-      way_busy[wb_way] := true;
+    if direct then
       way_base[wb_way][wb_index] := last.base;
       if scan.held & at_slot(scan.loc, wb_way, wb_index) then
         scan.base := last.base;
       endif;
     else
-      kept[kept_count].valid := true;
-      kept[kept_count].way := wb_way;
-      kept[kept_count].index := wb_index;
-      kept[kept_count].base := last.base;
+      assert buffer_count() < DEPTH "base-write buffer overflow";
+    endif;
+  else
+    direct := false;
+  endif;
+
+  undefine kept;
+  kept_count := 0;
+  for e: entry_id do
+    if live[e] then
+      kept[kept_count] := buffer[e];
       kept_count := kept_count + 1;
     endif;
+  end;
+  if new_write & !merged & !direct then
+    kept[kept_count].valid := true;
+    kept[kept_count].way := wb_way;
+    kept[kept_count].index := wb_index;
+    kept[kept_count].base := last.base;
+    kept_count := kept_count + 1;
   endif;
-  assert kept_count <= DEPTH "base-write buffer overflow";
   for e: entry_id do
     if e < kept_count then
       buffer[e] := kept[e];
@@ -629,8 +634,15 @@ begin
       buffer[e].valid := false;
     endif;
   end;
-  if yield then
-    ins_found := false;
+
+  for v: way_id do
+    way_busy[v] := ins_found & !ins_stash & ins_way = v;
+  end;
+  if drained then
+    way_busy[drain_way] := true;
+  endif;
+  if direct then
+    way_busy[wb_way] := true;
   endif;
 
   -- Scan read in a way left free, or of the stash
@@ -787,10 +799,20 @@ begin
   clear_input();
 end;
 
--- Issue holds while the base-write buffer is full.
+-- Issue holds while the base-write buffer has fewer free entries than the
+-- headers in S2 and S4 plus one.
+function buffer_room(): boolean;
+var n: 0..3;
+begin
+  n := 1;
+  if s2.full then n := n + 1; endif;
+  if s4.full then n := n + 1; endif;
+  return DEPTH - buffer_count() >= n;
+end;
+
 ruleset k: key_id; g: offset do
   rule "phase A, issue"
-    !phase_b & messages[k].state != FREE & buffer_count() < DEPTH
+    !phase_b & messages[k].state != FREE & buffer_room()
   ==>
   begin
     input.issue := true;
