@@ -243,10 +243,15 @@ audit: $(BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
+# Every step runs even after a failing one, so that one run reports every
+# miss; the target fails at the end if any step failed.
 signoff: signoff-flow
+	@failed=""; \
 	$(MAKE) checks GATING_ODB=$(BUILD)/6_final.odb POWER_ODB=$(BUILD)/6_final.odb CLOCK_ODB=$(BUILD)/6_final.odb \
 	    CLOCK_SPEF=$(BUILD)/6_final.spef POWER_SPEF=$(BUILD)/6_final.spef POWER_NETLIST=$(BUILD)/6_final.v \
-	    SCAN_NETLIST=$(BUILD)/6_final.v
-	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) views
-	signoff run signoff/rdt_tracker.toml
+	    SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed checks"; \
+	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    || failed="$$failed check-floorplan"; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run signoff/rdt_tracker.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

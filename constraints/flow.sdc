@@ -19,3 +19,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n
 
 # Implementation fanout limit
 set_max_fanout 24 [current_design]
+
+# The shift SDC times the reset ports against their clocks at the ports'
+# minimum input delay, so the flow keeps their hold paths to be repaired.
+unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -9,6 +9,11 @@ open_corner_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
 set sram_gate_gap 2.0
 
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -30,6 +35,13 @@ foreach macro [macro_insts] {
         error "clock of [$macro getName] is not driven by a clock gate"
     }
     set gate_clock [$gate findITerm CLK]
+
+    # An ICGx2 left the 25 fF macro clock pin at 103 ps of slew at the slow
+    # corner (r07), so each SRAM gate takes the largest size.
+    if {![regexp {^ICGx\d+_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> gate_vt]} {
+        error "unexpected clock gate [[$gate getMaster] getName] on [$macro getName]"
+    }
+    $gate swapMaster [[ord::get_db] findMaster ${sram_gate_size}_ASAP7_75t_$gate_vt]
     lappend sram_gates [list $macro $pin $net $gate [$gate_clock getNet]]
     $pin disconnect
     $gate_clock disconnect
@@ -92,6 +104,51 @@ foreach clock {core_clk cfg_clk} {
     insert_buffer -buffer_cell $cts_root_buffer -net $clock \
         -location [list [microns $x] [microns $y]] -buffer_name clkbuf_pin_$clock
 }
+
+# The builder leaves some buffers that drive only registers up to 75 um
+# from them, and the leaf wire then slowed the clock slew at those
+# registers to 66 ps at TT (r08 trial). Each such buffer moves to the middle
+# of its registers, and the wire from its parent buffer takes the distance.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set sink [$pin getInst]
+        if {[[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} {
+            set leaf 0
+            break
+        }
+        lassign [center_of $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {!$leaf || !$sinks} {
+        continue
+    }
+    set mid_x [expr {$sum_x / $sinks}]
+    set mid_y [expr {$sum_y / $sinks}]
+    lassign [center_of $inst] x y
+    if {[microns [expr {abs($mid_x - $x) + abs($mid_y - $y)}]] > $cts_leaf_pull} {
+        set box [$inst getBBox]
+        $inst setLocation [expr {$mid_x - [$box getDX] / 2}] [expr {$mid_y - [$box getDY] / 2}]
+        incr pulled
+    }
+}
+puts "cts: $pulled leaf buffers moved to the middle of their registers"
 
 # The builder's buffers are legalized before any arrival is judged, since
 # moving them to rows later shifted every arrival by about 9 ps
@@ -195,10 +252,6 @@ proc pin_arrival {inst pin} {
     return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # The gate that a clock net sits behind, or its port. A tap must sit behind
 # the same gate as the SRAM gate's own clock, or the macro would lose its
@@ -219,8 +272,11 @@ proc gating_root {net} {
     return ""
 }
 
-proc connect_clock {gate net} {
-    set pin [$gate findITerm CLK]
+proc connect_clock {inst net} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm A]
+    }
     $pin disconnect
     $pin connect $net
 }
@@ -259,8 +315,18 @@ proc taps_near {gate root} {
     return $found
 }
 
-# Each gate first goes to its nearest tap, where its own delay is measured.
+# Each gate hangs from its tap through a buffer of its own that stands at
+# the tap, so that the wire to the gate, up to the reach, loads none of the
+# tap's registers: hung straight on taps, it slowed their clock slew to
+# 75 ps (r07). The gate first goes to its nearest tap, where the delay from
+# the tap to the macro is measured.
+proc place_at_driver {inst net} {
+    lassign [center_of [driver_of $net]] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+}
 set plans {}
+set sram_taps 0
 foreach entry $sram_gates {
     lassign $entry macro pin net gate old_net
     set root [gating_root $old_net]
@@ -268,8 +334,17 @@ foreach entry $sram_gates {
     if {![llength $candidates]} {
         error "no clock tap behind $root for [$gate getName]"
     }
-    connect_clock $gate [lindex [lsort -real -index 2 $candidates] 0 0]
-    lappend plans [list $macro $gate $candidates]
+    set nearest [lindex [lsort -real -index 2 $candidates] 0 0]
+    set name sram_clock_tap_[incr sram_taps]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    connect_clock $gate $tap_net
+    connect_clock $tap $nearest
+    place_at_driver $tap $nearest
+    $tap setPlacementStatus PLACED
+    lappend plans [list $macro $gate $tap $candidates]
 }
 estimate_parasitics -placement
 set mean [mean_register_arrival [get_clocks core_clk]]
@@ -277,8 +352,8 @@ set mean [mean_register_arrival [get_clocks core_clk]]
 # It then moves to the latest tap within reach that is not later than its
 # target, and delay buffers at its clock pin make up the rest of the lead.
 foreach plan $plans {
-    lassign $plan macro gate candidates
-    set gate_delay [expr {[pin_arrival $macro clk] - [pin_arrival $gate CLK]}]
+    lassign $plan macro gate tap candidates
+    set gate_delay [expr {[pin_arrival $macro clk] - [pin_arrival $tap A]}]
     set target [expr {$mean - $sram_clock_lead - $gate_delay}]
     set best ""
     set best_arrival 0.0
@@ -302,7 +377,8 @@ foreach plan $plans {
         }
     }
     if {$best ne ""} {
-        connect_clock $gate $best
+        connect_clock $tap $best
+        place_at_driver $tap $best
     }
 }
 
@@ -311,7 +387,7 @@ for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     estimate_parasitics -placement
     set added 0
     foreach plan $plans {
-        lassign $plan macro gate candidates
+        lassign $plan macro gate tap candidates
         set early [expr {$mean - [pin_arrival $macro clk] - $sram_clock_lead}]
         if {$early > $sram_clock_tolerance} {
             lassign [center_of $gate] x y
@@ -329,7 +405,7 @@ estimate_parasitics -placement
 
 set mean [mean_register_arrival [get_clocks core_clk]]
 foreach plan $plans {
-    lassign $plan macro gate candidates
+    lassign $plan macro gate tap candidates
     puts [format "cts: %-28s clock %6.1f ps, lead %5.1f ps" [string map {\\ {}} [$macro getName]] \
         [pin_arrival $macro clk] [expr {$mean - [pin_arrival $macro clk]}]]
 }
@@ -347,7 +423,8 @@ estimate_parasitics -placement
 set held 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match sram_clock_delay_* $name]} {
+    if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match sram_clock_delay_* $name]
+        || [string match sram_clock_tap_* $name]} {
         $inst setPlacementStatus FIRM
         incr held
     }

@@ -61,13 +61,12 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0.0} {
     # Detailed route and fill
     # ------------------------------------------------------------------------
 
-    # A repair that changed nothing leaves the routing as it was. The route
-    # takes its first pass only, since each pass over the block's markers
-    # takes most of an hour.
+    # A repair that changed nothing leaves the routing as it was. The router
+    # keeps every wire that it finds clean and routes the destroyed nets.
     if {[llength $touched]} {
         detailed_route \
             -output_drc $build_dir/5_eco_drc.rpt \
-            -droute_end_iter 0 \
+            -droute_end_iter $drt_end_iteration \
             -verbose 1
         puts $summary "detailed route markers [count_drc_markers $build_dir/5_eco_drc.rpt]"
     } else {

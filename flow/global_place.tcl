@@ -133,6 +133,11 @@ place_io
 estimate_parasitics -placement
 repair_design
 
+# Routability mode reads the global router's capacity, so it gets the
+# same layer adjustments as the global route stage
+dict for {layer adjustment} $grt_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 report_placed_timing $build_dir/3_gpl_timing.txt

@@ -20,11 +20,6 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# One pass only for now. The first pass takes 41 minutes on 12 threads and
-# leaves about 21,000 violations, and the second ran at the same pace, so
-# the routed database keeps the first pass's markers.
-set drt_end_iteration 1
-
 detailed_route \
     -output_drc $build_dir/5_route_drc.rpt \
     -droute_end_iter $drt_end_iteration \

@@ -134,7 +134,10 @@ set m8_m9_cut_pitch  0.114
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set power_layers     {M8 M9}
-set place_density    0.65
+# At 0.65 the placer packed the logic between the window pairs to a local
+# density of 0.65 to 0.74 (r07), and detailed routing left 3,738 markers
+# there after two passes; at 0.50 the densest bins hold 0.54.
+set place_density    0.50
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -165,6 +168,8 @@ set cts_gate_vt      SL
 set cts_wire_layer   M5
 set cts_cluster_size 50
 set cts_cluster_um   70
+# A buffer that drives only registers moves to their middle when farther
+set cts_leaf_pull    15.0
 
 # Delay chains of the tree builder are trimmed toward the latest register
 # that no chain feeds, or toward the cap if that is earlier, keeping each
@@ -181,6 +186,8 @@ set sram_clock_reach     60.0
 set sram_clock_rounds    8
 set sram_clock_tolerance 5.0
 set sram_delay_buffer    BUFx4_ASAP7_75t_L
+set sram_tap_buffer      BUFx12f_ASAP7_75t_SL
+set sram_gate_size       ICGx5
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -198,9 +205,15 @@ set max_buffer_pct   20
 
 set route_min_layer  M2
 set route_max_layer  M7
-set grt_adjustment   {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+# With 0.30 on M2 down to 0.10 on M7, global routing of r07 passed while
+# its detailed routing did not converge; at 0.5 on every layer the same
+# placement overflowed. Placement reads these too.
+set grt_adjustment   {M2 0.50 M3 0.50 M4 0.40 M5 0.40 M6 0.30 M7 0.30}
 set antenna_rounds   3
-set drt_end_iteration 64
+# The router stops early once no marker is left. On the congested
+# placement of r07 its first two passes took 100 minutes and left 3,738
+# markers, so the bound keeps a run that does not converge finite.
+set drt_end_iteration 30
 
 # M8 and M9 carry no resistance in the platform's RC table, so reports that
 # walk the grid take the extraction rules' values.
