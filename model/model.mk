@@ -6,7 +6,7 @@ MODEL_BUILD   := build/model
 MODEL_THREADS := 2
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuttering
 MODEL_CFLAGS  := -O2 -mcx16 -pthread
-MODEL_RUNS    := protocol protocol_reset pipeline pipeline_stash pipeline_buffer
+MODEL_RUNS    := protocol protocol_reset pipeline pipeline_stash pipeline_buffer pipeline_fill
 
 .PHONY: model
 
@@ -31,10 +31,17 @@ pipeline_stash_SIZES  := INDEXES:1 KEYS:3 LENGTH:2 STEP:1
 # run short.
 pipeline_buffer_SIZES := OTHERS:1 LENGTH:2 STEP:1
 
-$(MODEL_BUILD)/protocol_reset.m: model/protocol.m
-$(MODEL_BUILD)/pipeline_stash.m $(MODEL_BUILD)/pipeline_buffer.m: model/pipeline.m
+# Headers of those messages slide slots of their own, so their base writes
+# fill the buffer to its depth of four. Two keys take this run past ten
+# minutes, so it follows one.
+pipeline_fill_SIZES   := OTHERS:1 OTHER_HEADERS:1 KEYS:1 LENGTH:2 STEP:1
 
-$(MODEL_BUILD)/protocol_reset.m $(MODEL_BUILD)/pipeline_stash.m $(MODEL_BUILD)/pipeline_buffer.m:
+PIPELINE_VARIANTS := pipeline_stash pipeline_buffer pipeline_fill
+
+$(MODEL_BUILD)/protocol_reset.m: model/protocol.m
+$(PIPELINE_VARIANTS:%=$(MODEL_BUILD)/%.m): model/pipeline.m
+
+$(MODEL_BUILD)/protocol_reset.m $(PIPELINE_VARIANTS:%=$(MODEL_BUILD)/%.m):
 	@mkdir -p $(@D)
 	test -n "$($(basename $(@F))_SIZES)"
 	cp $< $@.new

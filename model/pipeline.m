@@ -12,21 +12,25 @@
 -- slide one segment at a time. There the stash is used and the base-write
 -- buffer is not. With two keys the inserts alone never leave more than one
 -- base write waiting, so a third run sets OTHERS and lets messages outside
--- the model take a way in any phase B.
+-- the model take a way in any phase B. The buffer then holds at most two
+-- entries, one per key. A fourth run also sets OTHER_HEADERS, so that those
+-- messages send headers that slide slots of their own, and fills the buffer
+-- to its depth with one key.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 
 const
-  WAYS    : 2;
-  INDEXES : 2;
-  KEYS    : 2;
-  LENGTH  : 3;
-  WINDOW  : 2;
-  STEP    : 2;
-  DEPTH   : 4;
-  OTHERS  : 0;
+  WAYS          : 2;
+  INDEXES       : 2;
+  KEYS          : 2;
+  LENGTH        : 3;
+  WINDOW        : 2;
+  STEP          : 2;
+  DEPTH         : 4;
+  OTHERS        : 0;
+  OTHER_HEADERS : 0;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -84,11 +88,21 @@ type
     bits   : bitmap;
   end;
 
+  -- an outside entry is the slot of a message outside the model
   base_write : record
-    valid : boolean;
-    way   : way_id;
-    index : index_id;
-    base  : base_step;
+    valid   : boolean;
+    outside : boolean;
+    way     : way_id;
+    index   : index_id;
+    base    : base_step;
+  end;
+
+  stage_id : 1..5;
+
+  -- header of a message outside the model, by stage
+  other_header : record
+    full : boolean;
+    way  : way_id;
   end;
 
   -- reference for each key: its hash, state and placed segments
@@ -123,6 +137,7 @@ var
   previous  : record valid: boolean; loc: place; base: base_step; done: boolean; end;
 
   buffer    : array[entry_id] of base_write;
+  others    : array[stage_id] of other_header;
   evicted   : record valid: boolean; way: way_id; index: index_id; end;
 
   -- aging scan: an expired message read in phase B, chosen in phase A
@@ -230,6 +245,12 @@ end;
 procedure clear_bits(var v: bitmap);
 begin
   for j: bit_id do v[j] := false; end;
+end;
+
+procedure clear_other(var h: other_header);
+begin
+  undefine h;
+  h.full := false;
 end;
 
 procedure clear_scan();
@@ -424,6 +445,14 @@ begin
   s3 := n2;
   clear_header(s2);
   clear_header(s4);
+  others[5] := others[4];
+  others[3] := others[2];
+  clear_other(others[4]);
+  clear_other(others[2]);
+  if input.other then
+    others[1].full := true;
+    others[1].way := input.other_way;
+  endif;
   phase_b := true;
 end;
 
@@ -433,7 +462,7 @@ end;
 
 procedure cycle_b();
 var n1: header; n3: header;
-    writeback: boolean; free_done: boolean; new_write: boolean;
+    writeback: boolean; free_done: boolean; new_write: boolean; other_write: boolean;
     wb_way: way_id; wb_index: index_id;
     evict: boolean; holding: boolean; record_base: base_step;
     ins_found: boolean; ins_stash: boolean; ins_way: way_id; ins_index: index_id;
@@ -451,7 +480,7 @@ begin
     n1.snap := false;
     if s1.way_hit then
       for e: entry_id do
-        if buffer[e].valid & buffer[e].way = s1.hit_way
+        if buffer[e].valid & !buffer[e].outside & buffer[e].way = s1.hit_way
            & buffer[e].index = hash(s1.key, s1.hit_way) then
           n1.snap := true;
           n1.snap_base := buffer[e].base;
@@ -506,6 +535,13 @@ begin
     free_done := last.done;
   endif;
 
+  -- A header outside the model slides a slot that has no buffer entry
+  other_write := others[5].full;
+  if other_write then
+    new_write := true;
+    wb_way := others[5].way;
+  endif;
+
   -- Eviction: window free and no header holding the message
   evict := false;
   if scan.chosen & scan.alive then
@@ -514,6 +550,7 @@ begin
     else
       holding := s1.full & hash(s1.key, scan.loc.way) = scan.loc.index;
       if writeback & wb_way = scan.loc.way then holding := true; endif;
+      if other_write & wb_way = scan.loc.way then holding := true; endif;
     endif;
     if s3.full & s3.hit & same(s3.loc, scan.loc) then holding := true; endif;
     if last.full & last.hit & same(last.loc, scan.loc) then holding := true; endif;
@@ -530,7 +567,8 @@ begin
     else
       record_base := scan.base;
       for e: entry_id do
-        if buffer[e].valid & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
+        if buffer[e].valid & !buffer[e].outside
+           & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
           record_base := buffer[e].base;
         endif;
       end;
@@ -571,14 +609,16 @@ begin
   for e: entry_id do
     live[e] := buffer[e].valid;
     fresh[e] := false;
-    if live[e] & free_done & at_slot(last.loc, buffer[e].way, buffer[e].index) then
+    if live[e] & free_done & !buffer[e].outside
+       & at_slot(last.loc, buffer[e].way, buffer[e].index) then
       live[e] := false;
     endif;
-    if live[e] & evicted.valid & evicted.way = buffer[e].way
+    if live[e] & evicted.valid & !buffer[e].outside & evicted.way = buffer[e].way
        & evicted.index = buffer[e].index then
       live[e] := false;
     endif;
-    if live[e] & new_write & buffer[e].way = wb_way & buffer[e].index = wb_index then
+    if live[e] & new_write & !other_write & !buffer[e].outside
+       & buffer[e].way = wb_way & buffer[e].index = wb_index then
       buffer[e].base := last.base;
       fresh[e] := true;
       merged := true;
@@ -593,9 +633,11 @@ begin
       drained := true;
       drain_way := buffer[e].way;
       live[e] := false;
-      way_base[buffer[e].way][buffer[e].index] := buffer[e].base;
-      if scan.held & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
-        scan.base := buffer[e].base;
+      if !buffer[e].outside then
+        way_base[buffer[e].way][buffer[e].index] := buffer[e].base;
+        if scan.held & at_slot(scan.loc, buffer[e].way, buffer[e].index) then
+          scan.base := buffer[e].base;
+        endif;
       endif;
     endif;
   end;
@@ -606,12 +648,12 @@ begin
     for e: entry_id do
       if buffer[e].valid & buffer[e].way = wb_way then direct := false; endif;
     end;
-    if direct then
+    if direct & !other_write then
       way_base[wb_way][wb_index] := last.base;
       if scan.held & at_slot(scan.loc, wb_way, wb_index) then
         scan.base := last.base;
       endif;
-    else
+    elsif !direct then
       assert buffer_count() < DEPTH "base-write buffer overflow";
     endif;
   else
@@ -628,9 +670,12 @@ begin
   end;
   if new_write & !merged & !direct then
     kept[kept_count].valid := true;
+    kept[kept_count].outside := other_write;
     kept[kept_count].way := wb_way;
-    kept[kept_count].index := wb_index;
-    kept[kept_count].base := last.base;
+    if !other_write then
+      kept[kept_count].index := wb_index;
+      kept[kept_count].base := last.base;
+    endif;
     kept_count := kept_count + 1;
   endif;
   for e: entry_id do
@@ -747,6 +792,11 @@ begin
   s4 := n3;
   clear_header(s1);
   clear_header(s3);
+  others[2] := others[1];
+  others[4] := others[3];
+  clear_other(others[1]);
+  clear_other(others[3]);
+  clear_other(others[5]);
   phase_b := false;
 end;
 
@@ -785,6 +835,9 @@ begin
     undefine buffer[e];
     buffer[e].valid := false;
   end;
+  for h: stage_id do
+    clear_other(others[h]);
+  end;
   undefine evicted;
   evicted.valid := false;
   clear_scan();
@@ -804,6 +857,7 @@ rule "phase A"
 ==>
 begin
   input.issue := false;
+  input.other := false;
   cycle_a();
   clear_input();
 end;
@@ -814,8 +868,8 @@ function buffer_room(): boolean;
 var n: 0..3;
 begin
   n := 1;
-  if s2.full then n := n + 1; endif;
-  if s4.full then n := n + 1; endif;
+  if s2.full | others[2].full then n := n + 1; endif;
+  if s4.full | others[4].full then n := n + 1; endif;
   return DEPTH - buffer_count() >= n;
 end;
 
@@ -825,6 +879,7 @@ ruleset k: key_id; g: offset do
   ==>
   begin
     input.issue := true;
+    input.other := false;
     input.key := k;
     input.seg := g;
     cycle_a();
@@ -933,7 +988,22 @@ end;
 
 -- With OTHERS set, messages that the model does not follow are inserted into
 -- slots outside it, so a way can stay taken for many frames as at full size.
--- They never take the stash entry.
+-- They never take the stash entry. With OTHER_HEADERS set their headers
+-- also pass the pipeline, and each slides a slot of its own in the way
+-- chosen at issue, so the buffer can fill to its depth.
+ruleset w: way_id do
+  rule "phase A, other issue"
+    !phase_b & OTHER_HEADERS = 1 & buffer_room()
+  ==>
+  begin
+    input.issue := false;
+    input.other := true;
+    input.other_way := w;
+    cycle_a();
+    clear_input();
+  end;
+end;
+
 procedure offer_other(w: way_id);
 begin
   input.insert := true;
@@ -1023,7 +1093,8 @@ invariant "live message is in its slot or the stash"
   end;
 
 liveness "pipeline and buffer drain"
-  !s1.full & !s2.full & !s3.full & !s4.full & !last.full & buffer_count() = 0;
+  !s1.full & !s2.full & !s3.full & !s4.full & !last.full & buffer_count() = 0
+  & forall h: stage_id do !others[h].full end;
 
 cover "hit killed by the completing update ahead"
   s4.full & s4.hit & s4.killed;
@@ -1037,7 +1108,8 @@ cover "eviction waits for a header"
 
 -- The buffer is used only with two slots in a way, the stash only with
 -- three keys. Only inserts outside the model keep a way taken long enough
--- to fill the buffer to its hold.
+-- to fill the buffer to its hold, and only their headers fill it to its
+-- depth.
 cover "base write waits in the buffer"
   INDEXES < 2 | buffer_count() > 0;
 
@@ -1048,18 +1120,28 @@ cover "issue held by the buffer count"
   OTHERS = 0
   | (!phase_b & buffer_count() > 0 & !buffer_room());
 
+cover "buffer filled to its depth"
+  OTHER_HEADERS = 0
+  | (buffer_count() = DEPTH
+     & exists e: entry_id do buffer[e].valid & !buffer[e].outside end);
+
+cover "issue held with one entry free"
+  OTHER_HEADERS = 0
+  | (!phase_b & buffer_count() = DEPTH - 1 & !buffer_room());
+
 cover "buffer entry dropped at completion"
   OTHERS = 0
   | (phase_b & last.full & last.placed & last.done & !last.loc.stash
      & exists e: entry_id do
-         buffer[e].valid & at_slot(last.loc, buffer[e].way, buffer[e].index)
+         buffer[e].valid & !buffer[e].outside
+         & at_slot(last.loc, buffer[e].way, buffer[e].index)
        end);
 
 cover "buffer entry dropped after eviction"
   OTHERS = 0
   | (evicted.valid
      & exists e: entry_id do
-         buffer[e].valid & buffer[e].way = evicted.way
+         buffer[e].valid & !buffer[e].outside & buffer[e].way = evicted.way
          & buffer[e].index = evicted.index
        end);
 
