@@ -10,10 +10,9 @@ Lungfish-RDT Read Tracker: Design Review
 =========
 
 The architecture plan of the read tracker was reviewed once, before design
-work began. The reviewers had no part in writing the plan and worked from the
-requirements and the plan alone. They took concrete cases through it step by
-step, recomputed its budgets, and reported only faults that they could show
-with a failing case. The plan was then fixed, and the Specification is the
+work began, from the requirements and the plan alone. The review took
+concrete cases through the plan step by step, recomputed its budgets, and
+reports only faults that a failing case shows. The plan was then fixed, and the Specification is the
 fixed plan.
 
 The findings fall into three groups. DR-01 to DR-04 concern ordinary

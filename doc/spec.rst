@@ -1114,26 +1114,29 @@ is stated in section 13.4. Each counterexample becomes a testbench case.
 13.4 Model checking results
 ---------------------------
 
-``make model`` runs five checks with ``rumur`` outside CI, on two threads.
-The results at commit ``3118ae3`` are given in the table below. Each ended
+``make model`` runs six checks with ``rumur`` outside CI, on two threads.
+The results at commit ``1e701e7`` are given in the table below. Each ended
 with no error found, and every cover was reached.
 
 =================== ================================ ========= ============ ======
 Run                 Size                             States    Rules fired  Time
 =================== ================================ ========= ============ ======
-``protocol``        one destination, 3 reads,        2,037,660 13,359,258   194 s
+``protocol``        one destination, 3 reads,        2,037,660 13,359,258   211 s
                     2 slots, 3 message IDs,
                     2-segment messages, no reset
-``protocol_reset``  as ``protocol``, with core       2,043,017 15,436,050   91 s
+``protocol_reset``  as ``protocol``, with core       2,043,017 15,436,050   95 s
                     resets
-``pipeline``        2 ways of 2 slots, 2 keys, one   1,407,689 7,539,371    189 s
+``pipeline``        2 ways of 2 slots, 2 keys, one   1,407,689 7,539,371    209 s
                     stash entry, 3-segment messages
-``pipeline_stash``  1 slot per way, 3 keys,          932,315   4,656,224    105 s
+``pipeline_stash``  1 slot per way, 3 keys,          932,315   4,656,224    106 s
                     2-segment messages sliding by
                     one
-``pipeline_buffer`` as ``pipeline``, with inserts    934,732   6,442,524    157 s
+``pipeline_buffer`` as ``pipeline``, with inserts    934,732   6,442,524    166 s
                     outside the model, 2-segment
                     messages sliding by one
+``pipeline_fill``   as ``pipeline_buffer``, with     55,324    509,471      10 s
+                    headers outside the model,
+                    one key
 =================== ================================ ========= ============ ======
 
 The protocol model checks one live message per key, that every live message
@@ -1163,7 +1166,10 @@ pipeline and the base-write buffer drain. In ``pipeline_buffer`` messages
 outside the model take a way in any phase B, as the other messages do at
 full size. The buffer then holds two entries, response issue holds by count
 with S2 and S4 full, and entries are dropped when their slot completes or one
-frame after it is evicted.
+frame after it is evicted. In ``pipeline_fill`` the headers of those messages
+also pass the pipeline, and each slides a slot of its own. The buffer then
+fills to its depth of four with an entry of the modelled key among them, and
+response issue holds with one entry free and a header in S2 or S4.
 
 The protocol model counts time and stands in whole ticks, treats the table
 as a set with no hashing, and has one destination. Its placement FIFO,
@@ -1172,9 +1178,12 @@ that place a segment wait for the DMA engine, and a seed apply is one step.
 The pipeline model gives each key its slot index in each way at insert, and
 leaves out the planes, the output FIFO holds, the starved scan read, the
 four-frame eviction hold and the seed-apply hold. Inserts outside the model
-never take the stash entry. With two keys the buffer never holds more than
-two of its four entries, so a hold one entry short is caught only at a model
-depth of one.
+never take the stash entry. Their headers always slide, never complete and
+never block an eviction from S1, and each writes a slot without an entry in
+the buffer, so their entries leave the buffer only when written to their way.
+With two keys and no such headers the buffer never holds more than two
+entries. ``pipeline_fill`` follows one key, because with two it explored 6.1
+million states in 465 s and its drain check had not ended at 600 s.
 
 The counterexamples met while the models were written, and the decisions
 that they forced, are given in the table below.
@@ -1247,8 +1256,13 @@ period one tick short or absent (DR-09), a seed apply that does not wait for
 the descriptor in flight (DR-11), and, in ``pipeline_buffer``, a buffer entry
 kept after its slot completes or is evicted. An epoch that advances past an
 expired message (DR-05) is caught only as an out-of-range age. Dropping the
-S2 recheck alone gave no counterexample. A hold one entry short gave none at
-the buffer depth of four and was caught at a model depth of one. The old
+S2 recheck alone gave no counterexample. A hold one entry short overflows the
+buffer at its depth of four in ``pipeline_fill``, also when the overflow is
+counted after the drops and the drain of the same frame. In
+``pipeline_buffer`` it gives no overflow and leaves only the cover of a hold
+by count unreached. A hold one entry long leaves the cover of a full buffer
+unreached, and a buffer entry kept after its slot completes gives a stale
+window base in ``pipeline_fill`` as well. The old
 intake rule with the retry-place scheduler gave no deadlock at these sizes,
 because it never reached a stand with the retry place taken.
 

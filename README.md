@@ -86,4 +86,4 @@ project's sign-off. `build/` holds every result.
 | `make checks` | The project's own checks: four-state reset simulation, gated-flop share, idle power, clock skew and insertion, scan shift through every chain |
 | `make views` | Hand-off views from the final database: abstract LEF, Liberty timing model of each corner, SPEF, SDC of each mode, scan and final netlists, GDS |
 | `make signoff` | Every stage to GDS, the project's checks on the routed netlist, the views, then `signoff run` |
-| `make model` | The Murphi models of the protocol and the response pipeline, five runs (needs the Debian package `rumur`; not run in CI) |
+| `make model` | The Murphi models of the protocol and the response pipeline, six runs (needs the Debian package `rumur`; not run in CI) |
