@@ -107,6 +107,10 @@ for test in idle workload; do
     grep -q "^FIGURE ${test}_start_ns $from\$" "$build/${test}_dump.log" \
         || fail "the $test dump run moved its window"
     [ -s "$build/$test.vcd" ] || fail "no activity written for $test"
+
+    # Verilator traces the bench's real variables as well, and read_vcd stops
+    # on their value changes, so those lines are dropped
+    sed -i '/^r/d' "$build/$test.vcd"
     echo "$test: activity from $from ns to $to ns"
 
     POWER_ODB=$build/design.odb POWER_VCD=$build/$test.vcd POWER_SPEF=$spef POWER_OUT=$build/$test.power \
