@@ -190,7 +190,7 @@ The findings are given in the table below. Runs set in code type, such as
        matches are registered in S3 (Specification, sections 3.2 and 7.2).
      - Placed timing at the slow corner of the first netlist after global
        placement, then sign-off slack
-     - Placement part closed: run r02 has +26.4 ps of setup slack with the stash bitmaps in the update channel. Sign-off slack open
+     - Closed: run r02 has +26.4 ps of setup slack placed, and sign-off of the routed run r08 gives +9.2 ps of setup slack at SS
    * - DR-15
      - Macro hold needs 63 ps at the fast corner, and a clock lead set at the
        slow corner shrinks there. About 900 macro inputs are driven straight
@@ -201,7 +201,7 @@ The findings are given in the table below. Runs set in code type, such as
        12).
      - Sign-off hold slack at the fast corner, skew script with macros
        included
-     - Open, fixed in the plan, covered once run
+     - Open: in run r08 every macro input meets hold at FF in sign-off, but the clock check finds ways 0 and 1 leading by 4.4 and 19.8 ps
    * - DR-16
      - In idle each way was free in each phase B, so a full-rate aging scan
        loaded about 330 flip-flops a frame. That is about 14% of full-load
@@ -210,7 +210,7 @@ The findings are given in the table below. Runs set in code type, such as
      - Each way reads at most one slot per programmed scan interval
        (Specification, section 4).
      - Idle power script, from the ``idle`` and ``workload`` runs
-     - Open, fixed in the plan, covered once run
+     - Closed: 12.13% of the workload's power on the routed netlist of run r08 with its SPEF (limit 15%)
    * - DR-17
      - About 11,000 flip-flops at 0.29 um2 or more left too little area for
        the other cells in an outline of 150 x 225 um.
@@ -226,7 +226,7 @@ The findings are given in the table below. Runs set in code type, such as
      - Every channel beside a macro is at least 14 um wide (Specification,
        section 7.2).
      - Floorplan rule script, sign-off placement check of the taps
-     - Placement part closed: the floorplan rule script and the early sign-off tap check pass on run r03. Final layout open
+     - Closed: the floorplan rule script and the sign-off placement check pass on the routed database of run r08
    * - DR-19
      - The key was taken as 27 bits, although destination and message ID
        make 31, and the stash entry cost was set below its real size of
@@ -245,7 +245,7 @@ The findings are given in the table below. Runs set in code type, such as
        remain (Specification, section 11).
      - Sign-off port budgets and the check of clock arrival at the port
        registers
-     - Open, no change needed, confirmed once run
+     - Closed: on the routed database of run r08 sign-off ``sdc`` and ``constrained`` pass, and so do the port-skew items of ``clocks`` (38.9 ps at most)
    * - DR-21
      - Found while the window unit was written, then reviewed. Under the
        plan's rule, headers that slide windows of way 2 while inserts take

@@ -27,6 +27,7 @@ r04   ``569f811``  ``32e30ba``  Global route     -149.9   -756.4   +9.4   0     
 r05   ``ef4ba84``  ``32e30ba``  Global place.    +47.9    0                               7,526
 r06   ``28232bd``  ``c5030de``  Global route     +2.5     0        +9.7   0                     8,153
 r07   ``5cab07f``  ``8475dec``  Detailed route   -29.4    -199.6   +6.2   0         3,738 8,199
+r08   ``5cab07f``  ``11f03b8``  Sign-off         +9.2     0        +5.3   0         8     8,244
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -61,4 +62,10 @@ r06    ``r06_clock_tree.rst``      The tree is built from BUFx12f alone with
 r07    ``r07_first_full_pass.rst`` First pass of the frozen RTL to a routed
                                    database and a sign-off run on it; routing
                                    needs a wider update channel
+r08    ``r08_clean_route.rst``     Placement density 0.50 with the router's
+                                   layer adjustments read by placement; the
+                                   route converges to 8 markers at SRAM
+                                   abutments and the clock pin, and the
+                                   design meets setup and hold routed; the
+                                   first ``signoff --record`` row
 ====== =========================== ===========================================
