@@ -52,8 +52,8 @@ Global route overflow at 0.5 everywhere 223          0            0
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` was started in a fresh
 clone of ``11f03b8`` with an empty build folder. It ran every stage through
 detailed route, which ended after its thirtieth pass. ``make`` was then
-stopped, so that the remaining steps could run side by side within the
-session. The final stage and the stream were run with the stage scripts of
+stopped, so that the remaining steps could run side by side and take less
+time. The final stage and the stream were run with the stage scripts of
 the same commit on a copy of the routed database in place of the ECO's
 output. The ECO would have found nothing to repair, since the flow read
 +9.2 ps of setup and +5.3 ps of hold, but it was not run. The project's
