@@ -25,14 +25,13 @@ to 8 markers), then through the final stage and GDS on a copy of that
 database in place of the ECO, which was not run. `signoff run` on it ends
 SIGNOFF OPEN: 25 checks pass, among them LVS, electrical, gatesim,
 equivalence, IR drop, power and record, with setup +9.2 ps at SS, and four
-stay open in `signoff/pending`: routing (the 8
-markers, at SRAM abutments and the clock pin), DRC (one deck rule on the
-power grid's M6 via pads), slack (hold -0.8 ps at FF on one port path) and
-clocks (60.3 ps of clock slew on 2 pins against 60 ps). `make signoff` has yet to run to its
-end in one command (`runs/r08_clean_route.rst` says how r08 was finished).
-CI passes in a fresh
-clone of `cd4d2a8`. Each figure below names its run, and the runs are in
-`runs/index.rst`.
+stay open in `signoff/pending`: routing (the 8 markers, at SRAM abutments
+and the clock pin), DRC (one deck rule on the power grid's M6 via pads),
+slack (hold -0.8 ps at FF on one port path) and clocks (60.3 ps of clock
+slew on 2 pins against 60 ps). `make signoff` has yet to run to its end in
+one command (`runs/r08_clean_route.rst` says how r08 was finished). CI
+passes in a fresh clone of `cd4d2a8`. Each figure below names its run, and
+the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
