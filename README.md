@@ -30,7 +30,7 @@ and the clock pin), DRC (one deck rule on the power grid's M6 via pads),
 slack (hold -0.8 ps at FF on one port path) and clocks (60.3 ps of clock
 slew on 2 pins against 60 ps). `make signoff` has yet to run to its end in
 one command (`runs/r08_clean_route.rst` says how r08 was finished). CI
-passes in a fresh clone of `cd4d2a8`. Each figure below names its run, and
+passes in a fresh clone of `5549d05`. Each figure below names its run, and
 the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
