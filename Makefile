@@ -196,11 +196,15 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 $(BUILD)/eco.stamp: $(BUILD)/5_route.odb flow/eco.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp)
 
+# Setup with both corners, then hold with the fast corner alone
 $(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
-	$(call TIMED,5_eco) $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
+	rm -f $(BUILD)/5_eco_setup_drc.rpt $(BUILD)/5_eco_drc.rpt
+	$(call TIMED,5_eco_setup) env ECO_PASS=setup $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_setup.log 2>&1 \
+	    || { tail -30 $(BUILD)/5_eco_setup.log; exit 1; }
+	@cat $(BUILD)/5_eco_setup_summary.txt
+	$(call TIMED,5_eco) env ECO_PASS=hold $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
 	    || { tail -30 $(BUILD)/5_eco.log; exit 1; }
 	@cat $(BUILD)/5_eco_summary.txt
-	@grep '^mode' $(BUILD)/5_eco_timing.txt
 
 $(BUILD)/final.stamp: $(BUILD)/5_eco.odb flow/final.tcl flow/routed.tcl $(OPENROAD_COMMON) FORCE
 	$(call stamp)

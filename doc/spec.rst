@@ -726,19 +726,18 @@ context table sit. The macro placement is given in the table below.
 ================ =========== ================================ ==========================
 Macros           Orientation Place                            Pins face
 ================ =========== ================================ ==========================
-u_way0 to u_way3 MY          One abutting column on the west  East, the hash and compare
-                             edge, about 168 um tall          logic
-u_win0, u_win1   MY          Abutting pair on the south edge, East, the update channel
-                             east of the match region
-u_win2, u_win3   R0          Abutting pair on the south edge, West, the update channel
-                             about 40 um east of the first
-                             pair
+u_way0 to u_way3 MY          One column on the west edge,     East, the hash and compare
+                             about 171 um tall                logic
+u_win0, u_win1   MY          Pair on the south edge, east of  East, the update channel
+                             the match region
+u_win2, u_win3   R0          Pair on the south edge, about 40 West, the update channel
+                             um east of the first pair
 u_ctx            R0          East edge, flush with the north  West, a channel of at least
                              edge                             14 um and the north band
 ================ =========== ================================ ==========================
 
-The way column and each window pair are 168 um tall, which leaves about 64 um
-for the north band of intake, request, completion and retransmit FIFOs. Across
+The way column is 170.9 um and each window pair 169.0 um tall with their
+gaps, which leaves about 62 um for the north band of intake, request, completion and retransmit FIFOs. Across
 the width, the three macro columns and the context table take 70.5 um, the
 update channel about 40 um and the channel west of the context table at least
 14 um. About 30 um then remain for the match region between the way column
@@ -751,8 +750,12 @@ local. The placement output logic sits in the south-east corner under the
 context table, where the DMA pins are. The register block sits at the south
 end of the match region, near its pins.
 
-Macros abut each other or the core edge. Every channel beside a macro is at
-least 14 um wide, so that each row in it gets taps.
+Macros abut the core edge, and the macros of a column or pair stand 0.96 um
+(20 M4 tracks) apart: abutted, the lowest read-data pin of the upper macro lay
+on the lower one's M4 blockage, and detailed routing left an M4 spacing
+marker at each of the five abutments (run r08). The gap lies inside both
+keep-outs and holds no cells. Every channel beside a macro is at least 14 um
+wide, so that each row in it gets taps.
 
 7.3 Pins
 --------

@@ -89,13 +89,15 @@ proc open_stage {odb} {
 # ----------------------------------------------------------------------------
 
 # The macros have typical views only, so both corners read the same file.
-proc read_corner_views {} {
-    define_corners slow fast
-    foreach lib [concat $::slow_libs $::macro_libs] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::fast_libs $::macro_libs] {
-        read_liberty -corner fast $lib
+# With one corner named, the session holds that corner alone.
+proc read_corner_views {{corners {slow fast}}} {
+    define_corners {*}$corners
+    set ::corners $corners
+    foreach corner $corners {
+        set libs [expr {$corner eq "slow" ? $::slow_libs : $::fast_libs}]
+        foreach lib [concat $libs $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -106,9 +108,9 @@ proc read_stage_constraints {} {
     set_wire_rc -clock -layer $::cts_wire_layer
 }
 
-proc open_corner_stage {odb} {
+proc open_corner_stage {odb {corners {slow fast}}} {
     read_db $odb
-    read_corner_views
+    read_corner_views $corners
     read_stage_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -162,19 +164,30 @@ proc report_corner_timing {file} {
         if {$value ne "free"} {
             set_case_analysis $value [get_ports {scan_en test_mode}]
         }
-        set setup_wns [sta::worst_slack -max -corner slow]
-        set setup_tns [sta::total_negative_slack -max -corner slow]
-        set hold_wns  [sta::worst_slack -min -corner fast]
-        set hold_tns  [sta::total_negative_slack -min -corner fast]
-        set summary [format "setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast)" \
-            $setup_wns $setup_tns $hold_wns $hold_tns]
+        set summary {}
+        if {"slow" in $::corners} {
+            set setup_wns [sta::worst_slack -max -corner slow]
+            set setup_tns [sta::total_negative_slack -max -corner slow]
+            lappend summary [format "setup WNS %.1f ps TNS %.1f ps (slow)" $setup_wns $setup_tns]
+        }
+        if {"fast" in $::corners} {
+            set hold_wns  [sta::worst_slack -min -corner fast]
+            set hold_tns  [sta::total_negative_slack -min -corner fast]
+            lappend summary [format "hold WNS %.1f ps TNS %.1f ps (fast%s)" $hold_wns $hold_tns \
+                [expr {[llength $::corners] == 1 ? " alone" : ""}]]
+        }
+        set summary [join $summary ", "]
         puts "$label $summary"
         utl::redirectFileAppendBegin $file
         puts "mode $label: $summary"
-        report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-            -sort_by_slack -fields {slew cap fanout} -digits 1
-        report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-            -sort_by_slack -fields {slew cap fanout} -digits 1
+        if {"slow" in $::corners} {
+            report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+                -sort_by_slack -fields {slew cap fanout} -digits 1
+        }
+        if {"fast" in $::corners} {
+            report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+                -sort_by_slack -fields {slew cap fanout} -digits 1
+        }
         utl::redirectFileEnd
         if {$value ne "free"} {
             unset_case_analysis [get_ports {scan_en test_mode}]
@@ -341,15 +354,17 @@ proc place_io {} {
     set match_x1 [microns [[[find_macro fakeram_256x128 u_win0.u_ram] getBBox] xMin]]
     set ctx_y0   [microns [[[find_macro fakeram7_2048x39 u_ctx.u_ram] getBBox] yMin]]
 
-    # Clock root in the middle of the west edge
-    place_pin -pin_name core_clk -layer [dict get $pin_layer west] \
-        -location [list 0 $middle] -pin_size {0.064 0.064} -force_to_die_boundary
+    # Clock root in the middle of the west edge. It is placed like every
+    # other pin, on a track at the track width: a 64 nm square pin left three
+    # M6 Rect Only markers where the router's 32 nm wire met it (r08).
+    set_io_pin_constraint -pin_names [ports {core_clk}] \
+        -region [format "left:%.2f-%.2f" [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
     # West: plane 1 above the clock, plane 0 below it
     set_io_pin_constraint -pin_names [ports {pln1_*}] \
         -region [format "left:%.2f-%.2f" [expr {$middle + 2.0}] [expr {$die_y1 - $core_margin}]]
     set_io_pin_constraint -pin_names [ports {core_rst_n}] \
-        -region [format "left:%.2f-%.2f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
+        -region [format "left:%.2f-%.2f" [expr {$middle + 0.5}] [expr {$middle + 2.0}]]
     set_io_pin_constraint -pin_names [ports {pln0_*}] \
         -region [format "left:%.2f-%.2f" $core_margin [expr {$middle - 2.0}]]
 

@@ -105,6 +105,79 @@ foreach clock {core_clk cfg_clk} {
         -location [list [microns $x] [microns $y]] -buffer_name clkbuf_pin_$clock
 }
 
+# A leaf that drives registers spread wider than cts_leaf_span is split at
+# the widest gap between its registers along the longer side, and the far
+# group gets a buffer of its own on the same parent net. In r08 one leaf
+# drove registers at 29 to 34 um and at 75 um from one buffer, and two of
+# them saw 60.3 ps of clock slew at TT, over the 60 ps limit.
+proc leaf_sinks {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            continue
+        }
+        set sink [$pin getInst]
+        if {[[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} {
+            return {}
+        }
+        lappend sinks $pin
+    }
+    return $sinks
+}
+
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set points {}
+    foreach pin $sinks {
+        lassign [center_of [$pin getInst]] x y
+        lappend points [list $x $y $pin]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[microns [expr {max($dx, $dy)}]] <= $cts_leaf_span} {
+        continue
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set name [$inst getName]_split
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create $block clknet_$name]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach point [lrange $points $cut end] {
+        set pin [lindex $point 2]
+        $pin disconnect
+        $pin connect $twin_net
+    }
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    incr split
+}
+puts "cts: $split leaf buffers split, registers spread over more than $cts_leaf_span um"
+
 # The builder leaves some buffers that drive only registers up to 75 um
 # from them, and the leaf wire then slowed the clock slew at those
 # registers to 66 ps at TT (r08 trial). Each such buffer moves to the middle

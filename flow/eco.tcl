@@ -1,33 +1,74 @@
 # ============================================================================
 # eco.tcl : incremental timing repair on the routed database
 # ============================================================================
+#
+# Two passes, each a session of its own, chosen by ECO_PASS:
+#   setup  both corners, setup repair at the slow corner,
+#          5_route.odb to 5_eco_setup.odb
+#   hold   the fast corner alone, hold repair, 5_eco_setup.odb to 5_eco.odb
+#
+# Hold is repaired with the fast corner alone because the port delays refer
+# to the register nearest the mean clock arrival, and with both corners
+# loaded that register is chosen over both. In r08 the register so chosen
+# arrived 16.5 ps later at the fast corner than the one that sign-off, a
+# corner at a time, chooses: the flow read +5.3 ps of hold where sign-off read
+# -0.8 ps on sch_rd_desc[44]. A session with the fast corner alone chooses as
+# sign-off does. Its repair cannot see setup at the slow corner, which the
+# final stage reports again with both corners.
 
 source flow/common.tcl
 
-set ::clock_tree_built 1
-open_corner_stage $build_dir/5_route.odb
+set pass $::env(ECO_PASS)
+if {$pass eq "setup"} {
+    set input   $build_dir/5_route.odb
+    set output  $build_dir/5_eco_setup.odb
+    set corners {slow fast}
+} elseif {$pass eq "hold"} {
+    set input   $build_dir/5_eco_setup.odb
+    set output  $build_dir/5_eco.odb
+    set corners {fast}
+} else {
+    error "ECO_PASS must be setup or hold, not $pass"
+}
+set prefix [file rootname $output]
+
+# The constraints are read after the parasitics, as sign-off reads them,
+# since the port delays' reference register is chosen from the clock
+# arrivals at the time the SDC is read. Read before, with no wires, it chose
+# a register that put the hold of sch_rd_desc[44] at -10.5 ps where sign-off
+# read -0.8 ps (r08 database).
 source flow/routed.tcl
+read_db $input
+read_corner_views $corners
+extract_corners ${prefix}_before.spef
+set ::clock_tree_built 1
+read_stage_constraints
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_layers
 
 set block [ord::get_db_block]
-set summary [open $build_dir/5_eco_summary.txt w]
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_layers
+set summary [open ${prefix}_summary.txt w]
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_corners $build_dir/5_eco_before.spef
-report_corner_timing $build_dir/5_eco_before_timing.txt
+report_corner_timing ${prefix}_before_timing.txt
 
 # Repair runs with the test inputs free, as every earlier stage did
-set setup_wns [sta::worst_slack -max -corner slow]
-set hold_wns  [sta::worst_slack -min -corner fast]
-puts $summary [format "before: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $setup_wns $hold_wns]
+if {$pass eq "setup"} {
+    set wns [sta::worst_slack -max -corner slow]
+    set target $setup_margin
+    puts $summary [format "setup pass, before: setup WNS %.1f ps (slow, both corners loaded)" $wns]
+} else {
+    set wns [sta::worst_slack -min -corner fast]
+    set target 0.0
+    puts $summary [format "hold pass, before: hold WNS %.1f ps (fast corner alone)" $wns]
+}
 
-if {$setup_wns >= $setup_margin && $hold_wns >= 0.0} {
-    puts "eco: nothing to repair"
+if {$wns >= $target} {
+    puts "eco: nothing to repair in the $pass pass"
     puts $summary "nothing to repair"
-    file delete $build_dir/5_eco_drc.rpt
+    file delete ${prefix}_drc.rpt
 } else {
     # ------------------------------------------------------------------------
     # Repair
@@ -39,12 +80,13 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0.0} {
     set snapshot [placement_snapshot]
     remove_fill
     global_route -start_incremental
-    if {$setup_wns < $setup_margin} {
+    if {$pass eq "setup"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct \
             -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+    } else {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_pct \
+            -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct \
-        -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     legalize
 
     set touched [changed_nets $snapshot]
@@ -54,7 +96,7 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0.0} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
     puts $summary "repair changed the nets of [llength $touched] cells' pins"
 
     # ------------------------------------------------------------------------
@@ -65,28 +107,27 @@ if {$setup_wns >= $setup_margin && $hold_wns >= 0.0} {
     # keeps every wire that it finds clean and routes the destroyed nets.
     if {[llength $touched]} {
         detailed_route \
-            -output_drc $build_dir/5_eco_drc.rpt \
+            -output_drc ${prefix}_drc.rpt \
             -droute_end_iter $drt_end_iteration \
             -verbose 1
-        puts $summary "detailed route markers [count_drc_markers $build_dir/5_eco_drc.rpt]"
+        puts $summary "detailed route markers [count_drc_markers ${prefix}_drc.rpt]"
     } else {
-        file delete $build_dir/5_eco_drc.rpt
+        file delete ${prefix}_drc.rpt
     }
     filler_placement [fill_masters]
     global_connect
     check_placement -verbose
 
-    extract_corners $build_dir/5_eco.spef
+    extract_corners ${prefix}.spef
 }
 
 # ----------------------------------------------------------------------------
 # Reports and save
 # ----------------------------------------------------------------------------
 
-write_db $build_dir/5_eco.odb
-report_corner_timing $build_dir/5_eco_timing.txt
-report_clock_arrivals $build_dir/5_eco_clock.txt
-report_utilization $build_dir/5_eco_util.txt
-puts $summary [string trim [read_file $build_dir/5_eco_clock.txt]]
-puts $summary [string trim [read_file $build_dir/5_eco_util.txt]]
+write_db $output
+report_corner_timing ${prefix}_timing.txt
+report_utilization ${prefix}_util.txt
+puts $summary "after: [string trim [regsub -all -line {^mode } [exec grep {^mode} ${prefix}_timing.txt] {}]]"
+puts $summary [string trim [read_file ${prefix}_util.txt]]
 close $summary

@@ -33,10 +33,12 @@ if {$unrouted} {
     error "$unrouted signal nets have no wire"
 }
 
-# The last detailed route is the ECO's when it ran one
-set drc_report $build_dir/5_eco_drc.rpt
-if {![file exists $drc_report]} {
-    set drc_report $build_dir/5_route_drc.rpt
+# The last detailed route is that of the latest ECO pass that ran one
+set drc_report $build_dir/5_route_drc.rpt
+foreach report [list $build_dir/5_eco_setup_drc.rpt $build_dir/5_eco_drc.rpt] {
+    if {[file exists $report]} {
+        set drc_report $report
+    }
 }
 set markers [count_drc_markers $drc_report]
 

@@ -127,10 +127,12 @@ set win_height [microns [[$db findMaster fakeram_256x128] getHeight]]
 set ctx_width  [microns [[$db findMaster fakeram7_2048x39] getWidth]]
 set ctx_height [microns [[$db findMaster fakeram7_2048x39] getHeight]]
 
-# Ways: one abutting column on the west edge, pins facing the match logic
+# Ways: one column on the west edge, a small gap apart, pins facing the
+# match logic
+set gap [expr {ceil($macro_gap / $macro_y_grid - 1e-6) * $macro_y_grid}]
 for {set way 0} {$way < 4} {incr way} {
     set inst [find_macro fakeram_256x64 u_way$way.u_ram]
-    place_fixed $inst $core_x0 [on_track_y [expr {$core_y0 + $way * $way_height}]] MY
+    place_fixed $inst $core_x0 [on_track_y [expr {$core_y0 + $way * ($way_height + $gap)}]] MY
 }
 
 # Widths across the core: ways, match region, window pair, update channel,
@@ -144,12 +146,13 @@ foreach {label span} [list match $match update $update east $east_channel] {
     }
 }
 
-# Windows: two abutting pairs on the south edge, pins facing the update channel
+# Windows: two pairs on the south edge, a small gap apart, pins facing the
+# update channel
 set west_pair [on_site_x [expr {$core_x0 + $way_width + $match}]]
 set east_pair [on_site_x [expr {$west_pair + $win_width + $update}]]
 for {set win 0} {$win < 4} {incr win} {
     set inst [find_macro fakeram_256x128 u_win$win.u_ram]
-    set y [on_track_y [expr {$core_y0 + ($win % 2) * $win_height}]]
+    set y [on_track_y [expr {$core_y0 + ($win % 2) * ($win_height + $gap)}]]
     if {$win < 2} {
         place_fixed $inst $west_pair $y MY
     } else {

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ----------------------------------------------------------------------------
@@ -40,7 +40,7 @@ define_pdn_grid -name sram -macro -cells $macro_names -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 
 pdngen
 

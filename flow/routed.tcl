@@ -67,8 +67,9 @@ proc extract_corners {spef} {
     }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
 }
 
 # Nets on the pins of every cell that was added, resized or moved since the

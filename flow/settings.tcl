@@ -85,6 +85,10 @@ set update_channel   40.0
 set east_channel     16.0
 set match_min        20.0
 set macro_halo       2.0
+# Abutted SRAMs left the lowest read-data pin of the upper one 0 nm from the
+# lower one's M4 blockage, and detailed routing kept an M4 spacing marker at
+# each of the five abutments (r08). A gap of 20 M4 tracks opens them.
+set macro_gap        0.96
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 
@@ -125,6 +129,10 @@ set m9_offset        2.0
 # V6 cuts need 45 nm spacing and the M8/M9 vias a wider pitch than pdngen
 # picks by default.
 set m5_m8_cut_pitch  {0.34 0.08}
+# Across a 1.6 um M8 strap the M5 to M8 stacks left M6 pads 1.15 to 1.41 um
+# tall, over the 640 nm width limit of M6 (M6.W.2 on 299 shapes, r08), so
+# each stack takes at most this many rows of cuts.
+set m5_m8_max_rows   6
 set m8_m9_cut_pitch  0.114
 
 # ----------------------------------------------------------------------------
@@ -170,6 +178,8 @@ set cts_cluster_size 50
 set cts_cluster_um   70
 # A buffer that drives only registers moves to their middle when farther
 set cts_leaf_pull    15.0
+# A buffer that drives only registers spread wider than this is split in two
+set cts_leaf_span    40.0
 
 # Delay chains of the tree builder are trimmed toward the latest register
 # that no chain feeds, or toward the cap if that is earlier, keeping each
@@ -198,6 +208,9 @@ set hold_margin      10.0
 set hold_buffer      BUFx2_ASAP7_75t_R
 set repair_tns_pct   100
 set max_buffer_pct   20
+# The ECO's hold pass, with the fast corner alone as sign-off reads it,
+# repairs to this margin so that its own detailed route cannot undo it.
+set eco_hold_margin  4.0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -212,8 +225,10 @@ set grt_adjustment   {M2 0.50 M3 0.50 M4 0.40 M5 0.40 M6 0.30 M7 0.30}
 set antenna_rounds   3
 # The router stops early once no marker is left. On the congested
 # placement of r07 its first two passes took 100 minutes and left 3,738
-# markers, so the bound keeps a run that does not converge finite.
-set drt_end_iteration 30
+# markers, so the bound keeps a run that does not converge finite. In r08
+# the count reached 8 at pass 6 and stayed there through pass 30, 84 more
+# minutes for nothing, so the bound is 12.
+set drt_end_iteration 12
 
 # M8 and M9 carry no resistance in the platform's RC table, so reports that
 # walk the grid take the extraction rules' values.

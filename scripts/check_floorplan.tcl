@@ -18,7 +18,9 @@ set rule_util_band   1.0
 set rule_aspect      1.5
 set rule_aspect_band 0.01
 set rule_channel     14.0
-set rule_abut        0.06
+# Macros of one column or pair stand at most 1 um apart: a routing gap for
+# the lowest pins of the upper one, inside both keep-outs
+set rule_abut        1.0
 set rule_signal_top  7
 set rule_power       {M8 M9}
 
@@ -191,7 +193,8 @@ if {[llength $all_macros] != [llength $rule_macros] / 3} {
     miss "[llength $all_macros] macros in the design, rule [expr {[llength $rule_macros] / 3}]"
 }
 
-# A gap is either an abutment or a channel of at least the rule width
+# A gap is either an abutment, with at most the routing gap between, or a
+# channel of at least the rule width
 proc gap_ok {gap} {
     return [expr {$gap <= $::rule_abut || $gap >= $::rule_channel - 1e-6}]
 }
