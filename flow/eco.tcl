@@ -87,7 +87,17 @@ if {$wns >= $target} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_pct \
             -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     }
-    legalize
+    # The detailed placer sets every cell in the orientation of its row, and
+    # mirroring then flips them again: on r08's database the two together
+    # left 16,935 cells mirrored, every one a changed net to route again. A
+    # cell that kept its place takes back its routed orientation.
+    detailed_placement
+    restore_orientations $snapshot
+    check_placement -verbose
+    set gaps [count_site_gaps]
+    if {$gaps} {
+        error "$gaps single-site gaps left by detailed placement"
+    }
 
     set touched [changed_nets $snapshot]
     foreach net $touched {

@@ -82,6 +82,24 @@ proc placement_snapshot {} {
     return $snapshot
 }
 
+proc restore_orientations {snapshot} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]} {
+            continue
+        }
+        lassign [dict get $snapshot $name] master location orient
+        if {[$inst getLocation] eq $location && [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr restored
+        }
+    }
+    puts "eco: $restored cells back in their routed orientation"
+    return $restored
+}
+
 proc changed_nets {snapshot} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
