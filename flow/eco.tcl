@@ -4,8 +4,9 @@
 #
 # Two passes, each a session of its own, chosen by ECO_PASS:
 #   setup  both corners, setup repair at the slow corner,
-#          5_route.odb to 5_eco_setup.odb
-#   hold   the fast corner alone, hold repair, 5_eco_setup.odb to 5_eco.odb
+#          5_route.odb and .spef to 5_eco_setup.odb and .spef
+#   hold   the fast corner alone, hold repair,
+#          5_eco_setup.odb and .spef to 5_eco.odb and .spef
 #
 # Hold is repaired with the fast corner alone because the port delays refer
 # to the register nearest the mean clock arrival, and with both corners
@@ -20,27 +21,31 @@ source flow/common.tcl
 
 set pass $::env(ECO_PASS)
 if {$pass eq "setup"} {
-    set input   $build_dir/5_route.odb
-    set output  $build_dir/5_eco_setup.odb
+    set input   $build_dir/5_route
+    set output  $build_dir/5_eco_setup
     set corners {slow fast}
 } elseif {$pass eq "hold"} {
-    set input   $build_dir/5_eco_setup.odb
-    set output  $build_dir/5_eco.odb
+    set input   $build_dir/5_eco_setup
+    set output  $build_dir/5_eco
     set corners {fast}
 } else {
     error "ECO_PASS must be setup or hold, not $pass"
 }
-set prefix [file rootname $output]
+set prefix $output
 
 # The constraints are read after the parasitics, as sign-off reads them,
 # since the port delays' reference register is chosen from the clock
 # arrivals at the time the SDC is read. Read before, with no wires, it chose
 # a register that put the hold of sch_rd_desc[44] at -10.5 ps where sign-off
-# read -0.8 ps (r08 database).
+# read -0.8 ps (r08 database). The parasitics are those that the previous
+# stage extracted from the same database: extraction drops the router's
+# patches, so a database is never written after it.
 source flow/routed.tcl
-read_db $input
+read_db $input.odb
 read_corner_views $corners
-extract_corners ${prefix}_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $input.spef
+}
 set ::clock_tree_built 1
 read_stage_constraints
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_layers
@@ -69,6 +74,8 @@ if {$wns >= $target} {
     puts "eco: nothing to repair in the $pass pass"
     puts $summary "nothing to repair"
     file delete ${prefix}_drc.rpt
+    write_db $output.odb
+    file copy -force $input.spef $output.spef
 } else {
     # ------------------------------------------------------------------------
     # Repair
@@ -128,14 +135,14 @@ if {$wns >= $target} {
     global_connect
     check_placement -verbose
 
-    extract_corners ${prefix}.spef
+    write_db $output.odb
+    extract_corners $output.spef
 }
 
 # ----------------------------------------------------------------------------
-# Reports and save
+# Reports
 # ----------------------------------------------------------------------------
 
-write_db $output
 report_corner_timing ${prefix}_timing.txt
 report_utilization ${prefix}_util.txt
 puts $summary "after: [string trim [regsub -all -line {^mode } [exec grep {^mode} ${prefix}_timing.txt] {}]]"
