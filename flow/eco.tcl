@@ -94,11 +94,14 @@ if {$wns >= $target} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_pct \
             -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     }
-    # The detailed placer sets every cell in the orientation of its row, and
-    # mirroring then flips them again: on r08's database the two together
-    # left 16,935 cells mirrored, every one a changed net to route again. A
-    # cell that kept its place takes back its routed orientation.
-    detailed_placement
+    # A full detailed placement places every cell again and sets each in the
+    # orientation of its row: on r08's database it moved all 50,083 cells
+    # and flipped 16,887, so that the global router took every net as
+    # changed and the detailed router rerouted the whole design. The
+    # incremental placer legalizes only the cells that the repair added or
+    # moved, and any other cell that changed orientation takes back its
+    # routed one.
+    detailed_placement -incremental
     restore_orientations $snapshot
     check_placement -verbose
     set gaps [count_site_gaps]
