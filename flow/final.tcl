@@ -4,9 +4,13 @@
 
 source flow/common.tcl
 
-set ::clock_tree_built 1
-open_corner_stage $build_dir/5_eco.odb
+# The constraints are read after extraction, as in the ECO and in sign-off,
+# since the port delays refer to a register chosen from the clock arrivals
+# at the time the SDC is read.
 source flow/routed.tcl
+read_db $build_dir/5_eco.odb
+read_corner_views
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
@@ -55,6 +59,9 @@ write_verilog $build_dir/6_final.v
 # M8 and M9 take the extraction rules' resistance for any report on the grid
 set_upper_layer_rc
 extract_corners $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_stage_constraints
+set_upper_layer_rc
 
 # ----------------------------------------------------------------------------
 # Reports
