@@ -28,6 +28,7 @@ r05   ``ef4ba84``  ``32e30ba``  Global place.    +47.9    0                     
 r06   ``28232bd``  ``c5030de``  Global route     +2.5     0        +9.7   0                     8,153
 r07   ``5cab07f``  ``8475dec``  Detailed route   -29.4    -199.6   +6.2   0         3,738 8,199
 r08   ``5cab07f``  ``11f03b8``  Sign-off         +9.2     0        +5.3   0         8     8,244
+r09   ``5cab07f``  ``7f2c468``  Sign-off         -5.4     -5.4     +3.5   0         0     8,244
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -68,4 +69,11 @@ r08    ``r08_clean_route.rst``     Placement density 0.50 with the router's
                                    abutments and the clock pin, and the
                                    design meets setup and hold routed; the
                                    first ``signoff --record`` row
+r09    ``r09_end_to_end.rst``      SRAM gaps, a track-width clock pin and
+                                   6-row power stacks: detailed routing ends
+                                   with 0 markers in 5 passes. The ECO's
+                                   detailed route runs its first pass over
+                                   the whole design (about 55 minutes for one
+                                   cell swapped), so it was stopped and the
+                                   routed database taken in its place
 ====== =========================== ===========================================

@@ -158,7 +158,9 @@ constraints set the input delay from the mean clock arrival, and a session
 with both corners loaded, as in the flow, puts that arrival 16.5 ps later at
 the fast corner than a session with the fast corner alone, as in sign-off
 (187.2 against 170.7 ps on this port). The ECO, which repairs hold only when
-the flow sees a miss, would not have caught it.
+the flow sees a miss, would not have caught it. (Correction from r09: most
+of the difference came from the flow reading its SDC before the parasitics;
+see ``r09_end_to_end.rst``, section 1.)
 
 The project's checks on the same database: the cell audit passes (0
 off-list instances with fill, taps and repair buffers, SLVT 7.14% of logic
