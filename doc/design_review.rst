@@ -201,7 +201,7 @@ The findings are given in the table below. Runs set in code type, such as
        12).
      - Sign-off hold slack at the fast corner, skew script with macros
        included
-     - Open: in run r08 every macro input meets hold at FF in sign-off, but the clock check finds ways 0 and 1 leading by 4.4 and 19.8 ps
+     - Open: in run r09 every macro input meets hold at FF in sign-off (hold +3.5 ps over the design), but the clock check finds way 2 leading by 14.8 ps (r08: ways 0 and 1 at 4.4 and 19.8 ps)
    * - DR-16
      - In idle each way was free in each phase B, so a full-rate aging scan
        loaded about 330 flip-flops a frame. That is about 14% of full-load

@@ -132,3 +132,71 @@ in ``5_eco_summary.txt``, and ``make signoff`` with the same arguments ran
 the final stage, the stream, the project's checks, the floorplan rules, the
 views and ``signoff run --record``. The views were started by hand beside
 the checks, with the same command that the target uses, to save time.
+
+4. Sign-off
+===========
+
+``signoff run --record`` on the final database, with the open items of r08,
+ended SIGNOFF FAIL with 24 checks passed. Routing, drc and clocks failed
+only because their rows in the open-items list no longer failed, and the
+rows were removed; slack stayed open on the setup path of section 2. The
+summary is in ``r09_signoff_summary.txt`` and the recorded figures in
+``signoff.csv``. The results are given in the table below.
+
+=============== ======= ==================================================
+Check           Result  Figure
+=============== ======= ==================================================
+routing         pass    0 violations, 0 shorts, 0 opens (r08: 8 markers)
+drc             pass    258 rules on 77 of the die's 384 windows, the
+                        tool's sample; 0 judged markers (r08: M6.W.2 on
+                        299 shapes)
+clocks          pass    clock slew 36.5 ps at TT (r08: 60.3 ps); port
+                        skew 43.4 ps; clock skew 96.8 ps
+slack           open    setup -5.4 ps at SS (func), 1 of 22,706
+                        endpoints; hold +3.5 ps at FF in both modes (r08:
+                        -0.8 ps)
+lvs             pass    no short, no open
+ir              pass    1.80% on VDD, 1.70% on VSS, against 3% (r08:
+                        1.72%)
+power           pass    40.72 mW on the workload at TT, 1.36 mW of it
+                        leakage
+gatesim         pass    24 of 24
+electrical,     pass
+equiv, rtl,
+crossings,
+structure, sdc,
+constrained,
+exceptions,
+placement,
+grid, macros,
+corners,
+parasitics,
+bench,
+coverage,
+mutants, size,
+goals, design,
+lock
+=============== ======= ==================================================
+
+The project's checks on the same database, in ``r09_checks.txt``: the cell
+audit passes (0 off-list instances with fill, taps and repair buffers, SLVT
+7.01% of 52,347 logic instances), the floorplan rules pass, the reset
+simulation passes, 99.21% of flops are gated, idle power is 11.67% of the
+workload's (limit 15%), and the scan shift through the routed netlist
+passes all eight chains (10,816 flops). The clock check fails at 386.2 ps
+of insertion and 105.9 ps of skew with the macros counted, and at the lead
+of way 2 (14.8 ps against 40 +/- 20 ps).
+
+5. Still open
+=============
+
+* The ECO's detailed route runs its first pass over the whole design. A
+  repair that the ECO has to make therefore costs about as much as a
+  detailed route, and ``make signoff`` has still not run the ECO stage to
+  its end in one command.
+* The setup path of section 2 lost 6.6 ps from global route to the routed
+  database. A setup margin in the repair after global route would leave it
+  to the ECO only where routing moves a path further.
+* The tree's insertion and skew are over the plan's 350 and 80 ps, and
+  further from it than in r08; the leaf splits that mended the clock slew
+  cost about 6 ps on r08's placement and more here.
