@@ -41,6 +41,58 @@ set prefix $output
 # stage extracted from the same database: extraction drops the router's
 # patches, so a database is never written after it.
 source flow/routed.tcl
+
+# A cell swapped to another threshold keeps its footprint and pin shapes, so
+# its wires still fit and it needs no new routing. Such swaps are left out of
+# the changed nets; any other change of master, place or orientation counts.
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
+proc same_footprint {name_a name_b} {
+    set a [[ord::get_db] findMaster $name_a]
+    set b [[ord::get_db] findMaster $name_b]
+    return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight] \
+        && [pin_shapes $a] eq [pin_shapes $b]}]
+}
+
+proc eco_changed_nets {snapshot} {
+    set nets [dict create]
+    set swaps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set state [list $master [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $snapshot $name]} {
+            set before [dict get $snapshot $name]
+            if {$before eq $state} {
+                continue
+            }
+            if {[lrange $before 1 2] eq [lrange $state 1 2] && [same_footprint [lindex $before 0] $master]} {
+                incr swaps
+                continue
+            }
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    puts "eco: $swaps cells swapped to a master of the same footprint keep their wires"
+    return [dict values $nets]
+}
+
 read_db $input.odb
 read_corner_views $corners
 foreach corner $corners {
@@ -109,7 +161,7 @@ if {$wns >= $target} {
         error "$gaps single-site gaps left by detailed placement"
     }
 
-    set touched [changed_nets $snapshot]
+    set touched [eco_changed_nets $snapshot]
     foreach net $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
