@@ -122,6 +122,7 @@ if {$pass eq "setup"} {
     puts $summary [format "hold pass, before: hold WNS %.1f ps (fast corner alone)" $wns]
 }
 
+set repaired 0
 if {$wns >= $target} {
     puts "eco: nothing to repair in the $pass pass"
     puts $summary "nothing to repair"
@@ -129,6 +130,31 @@ if {$wns >= $target} {
     write_db $output.odb
     file copy -force $input.spef $output.spef
 } else {
+    # ------------------------------------------------------------------------
+    # Threshold swaps alone
+    # ------------------------------------------------------------------------
+
+    # A setup miss is tried first with threshold swaps alone, which keep
+    # every wire and so need no routing. Inside the global router's
+    # incremental window the same swap marked its cell's 4 nets changed, and
+    # the router dropped their wires (run r09).
+    if {$pass eq "setup"} {
+        set snapshot [placement_snapshot]
+        repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
+            -repair_tns $repair_tns_pct -verbose
+        set wns [sta::worst_slack -max -corner slow]
+        set moved [llength [eco_changed_nets $snapshot]]
+        puts $summary [format "threshold swaps alone: setup WNS %.1f ps, %d nets changed" $wns $moved]
+        if {$wns >= $target && !$moved} {
+            file delete ${prefix}_drc.rpt
+            write_db $output.odb
+            file copy -force $input.spef $output.spef
+            set repaired 1
+        }
+    }
+}
+
+if {$wns < $target && !$repaired} {
     # ------------------------------------------------------------------------
     # Repair
     # ------------------------------------------------------------------------
@@ -169,7 +195,20 @@ if {$wns >= $target} {
         }
     }
     global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-    puts $summary "repair changed the nets of [llength $touched] cells' pins"
+
+    # The global router drops the wires of the nets that it marks changed,
+    # so every signal net left without a wire is routed again too.
+    set touched [dict create {*}[concat {*}[lmap net $touched {list [$net getName] $net}]]]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set touched [$net getName] $net
+        }
+    }
+    set touched [dict values $touched]
+    puts $summary "repair changed [llength $touched] nets"
 
     # ------------------------------------------------------------------------
     # Detailed route and fill
