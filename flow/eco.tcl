@@ -93,6 +93,19 @@ proc eco_changed_nets {snapshot} {
     return [dict values $nets]
 }
 
+proc unwired_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
 read_db $input.odb
 read_corner_views $corners
 foreach corner $corners {
@@ -137,15 +150,22 @@ if {$wns >= $target} {
     # A setup miss is tried first with threshold swaps alone, which keep
     # every wire and so need no routing. Inside the global router's
     # incremental window the same swap marked its cell's 4 nets changed, and
-    # the router dropped their wires (run r09).
+    # the router dropped their wires (run r09). Outside any window, before
+    # the router had loaded its routes, the swap stopped the session in the
+    # router's change tracking, so the router opens and closes one empty
+    # window first.
     if {$pass eq "setup"} {
         set snapshot [placement_snapshot]
+        global_route -start_incremental
+        global_route -end_incremental
         repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
             -repair_tns $repair_tns_pct -verbose
         set wns [sta::worst_slack -max -corner slow]
         set moved [llength [eco_changed_nets $snapshot]]
-        puts $summary [format "threshold swaps alone: setup WNS %.1f ps, %d nets changed" $wns $moved]
-        if {$wns >= $target && !$moved} {
+        set unwired [llength [unwired_nets]]
+        puts $summary [format "threshold swaps alone: setup WNS %.1f ps, %d nets changed, %d without a wire" \
+            $wns $moved $unwired]
+        if {$wns >= $target && !$moved && !$unwired} {
             file delete ${prefix}_drc.rpt
             write_db $output.odb
             file copy -force $input.spef $output.spef
@@ -199,13 +219,8 @@ if {$wns < $target && !$repaired} {
     # The global router drops the wires of the nets that it marks changed,
     # so every signal net left without a wire is routed again too.
     set touched [dict create {*}[concat {*}[lmap net $touched {list [$net getName] $net}]]]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            dict set touched [$net getName] $net
-        }
+    foreach net [unwired_nets] {
+        dict set touched [$net getName] $net
     }
     set touched [dict values $touched]
     puts $summary "repair changed [llength $touched] nets"
