@@ -136,6 +136,7 @@ if {$pass eq "setup"} {
 }
 
 set repaired 0
+set unwired 0
 if {$wns >= $target} {
     puts "eco: nothing to repair in the $pass pass"
     puts $summary "nothing to repair"
@@ -153,7 +154,9 @@ if {$wns >= $target} {
     # the router dropped their wires (run r09). Outside any window, before
     # the router had loaded its routes, the swap stopped the session in the
     # router's change tracking, so the router opens and closes one empty
-    # window first.
+    # window first. Even so the swapped cell's nets lost their wires in
+    # r09, so that the swap is kept without routing only where no net is
+    # left without a wire.
     if {$pass eq "setup"} {
         set snapshot [placement_snapshot]
         global_route -start_incremental
@@ -174,7 +177,9 @@ if {$wns >= $target} {
     }
 }
 
-if {$wns < $target && !$repaired} {
+# The swaps of r09 closed setup, but the 4 nets of the swapped cell were
+# left without a wire all the same, so such nets go on to the router.
+if {!$repaired && ($wns < $target || $unwired)} {
     # ------------------------------------------------------------------------
     # Repair
     # ------------------------------------------------------------------------
