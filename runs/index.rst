@@ -73,7 +73,8 @@ r09    ``r09_end_to_end.rst``      SRAM gaps, a track-width clock pin and
                                    6-row power stacks: detailed routing ends
                                    with 0 markers in 5 passes. The ECO's
                                    detailed route runs its first pass over
-                                   the whole design (about 55 minutes for one
-                                   cell swapped), so it was stopped and the
-                                   routed database taken in its place
+                                   the whole design, and a threshold swap
+                                   alone loses its cell's wires, so the ECO
+                                   was stopped and the routed database signed
+                                   in its place
 ====== =========================== ===========================================

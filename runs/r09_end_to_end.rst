@@ -131,7 +131,34 @@ database and its SPEF were copied in place of the ECO's output, with a note
 in ``5_eco_summary.txt``, and ``make signoff`` with the same arguments ran
 the final stage, the stream, the project's checks, the floorplan rules, the
 views and ``signoff run --record``. The views were started by hand beside
-the checks, with the same command that the target uses, to save time.
+the checks, with the same command that the target uses, to save time. The
+figures of sections 4 and on are from that database.
+
+Three further ECO attempts followed on the same routed database, each with
+the clone fast-forwarded to the ECO script of the commit named and ``make
+signoff`` resumed from the ECO stage.
+
+=========== ================================================================
+Commit      Result of the ECO's setup pass
+=========== ================================================================
+``a2112a2`` A threshold swap keeps footprint and pins, so it was left out
+            of the changed nets, and no detailed route ran; setup +2.2 ps.
+            The hold pass found +3.5 ps and nothing to repair. The final
+            stage then stopped: 4 signal nets had no wire, those of the
+            swapped cell, which the global router had dropped at the end of
+            its incremental window.
+``8371f69`` Threshold swaps tried first, outside the window: the session
+            stopped with signal 11 in the global router's change tracking
+            (``addDirtyNet``), whose routes were not yet loaded.
+``30e5623`` One empty window first, then the swaps: setup +2.1 ps, no net
+            changed, but the same 4 nets without a wire. A fault in the
+            script then wrote no database, and ``make`` was stopped.
+=========== ================================================================
+
+Commit ``b76fafc`` sends such nets on to the detailed router, which on this
+design costs a pass over the whole design; it has not been run. A swap that
+keeps every wire, as the sign-off tool's notes lead one to expect, has not
+been found here.
 
 4. Sign-off
 ===========
@@ -190,10 +217,12 @@ of way 2 (14.8 ps against 40 +/- 20 ps).
 5. Still open
 =============
 
-* The ECO's detailed route runs its first pass over the whole design. A
-  repair that the ECO has to make therefore costs about as much as a
-  detailed route, and ``make signoff`` has still not run the ECO stage to
-  its end in one command.
+* The ECO's detailed route runs its first pass over the whole design, and
+  even one threshold swap leaves its cell's nets without a wire. A repair
+  that the ECO has to make therefore costs about as much as a detailed
+  route, and ``make signoff`` has still not run the ECO stage to its end in
+  one command. The swap found by the ECO (setup -5.4 to +2.1 ps) is known
+  but not in the signed database.
 * The setup path of section 2 lost 6.6 ps from global route to the routed
   database. A setup margin in the repair after global route would leave it
   to the ECO only where routing moves a path further.

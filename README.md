@@ -21,8 +21,9 @@ The design is **not signed off**. The RTL is frozen at commit `5cab07f`
 (specification, section 13.5) with the outline fixed at 158.220 x
 237.330 um. Run r09 took that RTL with the flow of `7f2c468` from a clean
 clone through every stage: detailed routing ended with no marker. The ECO
-stage was stopped in its detailed route, which runs its first pass over the
-whole design, and the routed database was taken in its place; `make
+stage did not complete: its detailed route runs its first pass over the
+whole design, and the one threshold swap that closes setup left its cell's
+nets without a wire. The routed database was taken in its place, and `make
 signoff` then ran the final stage, GDS, the project's checks, the views and
 `signoff run --record` (`runs/r09_end_to_end.rst` says how). `signoff run`
 on it passes routing, DRC, clocks, LVS, electrical, gatesim, equivalence,
@@ -31,7 +32,9 @@ leaves one item open in `signoff/pending`: slack, setup -5.4 ps at SS on
 one path into the write data of way 0. Of the project's checks the clock
 check fails (insertion and skew of the plan, one macro clock lead), and the
 placed-instance count is over the estimate. So `make signoff` has yet to run
-the ECO to its end in one command. CI passes in a fresh clone of `14e75e1`.
+the ECO to its end in one command. The flow scripts have changed since
+(`b76fafc`, the ECO alone) and have not been run in full. CI passes in a
+fresh clone of `14e75e1`.
 Each figure below names its run, and the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
