@@ -34,7 +34,7 @@ check fails (insertion and skew of the plan, one macro clock lead), and the
 placed-instance count is over the estimate. So `make signoff` has yet to run
 the ECO to its end in one command. The flow scripts have changed since
 (`b76fafc`, the ECO alone) and have not been run in full. CI passes in a
-fresh clone of `14e75e1`.
+fresh clone of `d3d02c5`.
 Each figure below names its run, and the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
