@@ -19,6 +19,10 @@
 
 source flow/common.tcl
 
+# The ECO repairs setup to a small margin, so that a difference of a
+# picosecond or two between the flow's timing and sign-off's leaves no miss.
+set eco_setup_margin 2.0
+
 set pass $::env(ECO_PASS)
 if {$pass eq "setup"} {
     set input   $build_dir/5_route
@@ -106,6 +110,81 @@ proc unwired_nets {} {
     return $found
 }
 
+# Faster flavours of a cell that are on the cell list, fastest last. The
+# run-time LEFs hold listed cells only, so a flavour off the list has no
+# master in the database.
+proc faster_flavours {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
+        return {}
+    }
+    set found {}
+    foreach faster [dict get {R {L SL} L {SL} SL {}} $vt] {
+        set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_$faster]
+        if {$candidate ne "NULL" && [same_footprint [$master getName] [$candidate getName]]} {
+            lappend found $candidate
+        }
+    }
+    return $found
+}
+
+# Greedy threshold swaps on the cells of the failing setup paths at the slow
+# corner. A swap stays when it lowers the total negative slack without
+# lowering the worst slack or taking hold at the fast corner below the
+# floor; otherwise the cell takes back its master. Returns the number of
+# cells swapped.
+proc vt_swap_repair {target hold_floor {rounds 5} {paths 50}} {
+    set swapped [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set wns [sta::worst_slack -max -corner slow]
+        if {$wns >= $target} {
+            break
+        }
+        set tried [dict create]
+        set gained 0
+        foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                              -group_path_count $paths -endpoint_path_count 1 -slack_max $target] {
+            foreach pin [[$path_end path] pins] {
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} {
+                    continue
+                }
+                set inst [$db_pin getInst]
+                set name [$inst getName]
+                if {[dict exists $tried $name] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                dict set tried $name 1
+                set original [$inst getMaster]
+                foreach candidate [faster_flavours $original] {
+                    set tns  [sta::total_negative_slack -max -corner slow]
+                    set wns  [sta::worst_slack -max -corner slow]
+                    set kept [$inst getMaster]
+                    $inst swapMaster $candidate
+                    set new_tns  [sta::total_negative_slack -max -corner slow]
+                    set new_wns  [sta::worst_slack -max -corner slow]
+                    set new_hold [sta::worst_slack -min -corner fast]
+                    if {$new_tns > $tns + 0.01 && $new_wns >= $wns && $new_hold >= $hold_floor} {
+                        puts [format "eco: %s %s to %s, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+                            $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
+                        incr gained
+                    } else {
+                        $inst swapMaster $kept
+                    }
+                }
+                if {[$inst getMaster] ne $original} {
+                    dict set swapped $name 1
+                }
+            }
+        }
+        puts [format "eco: swap round %d, %d swaps kept, setup WNS %.1f ps" \
+            $round $gained [sta::worst_slack -max -corner slow]]
+        if {!$gained} {
+            break
+        }
+    }
+    return [dict size $swapped]
+}
+
 read_db $input.odb
 read_corner_views $corners
 foreach corner $corners {
@@ -127,7 +206,7 @@ report_corner_timing ${prefix}_before_timing.txt
 # Repair runs with the test inputs free, as every earlier stage did
 if {$pass eq "setup"} {
     set wns [sta::worst_slack -max -corner slow]
-    set target $setup_margin
+    set target $eco_setup_margin
     puts $summary [format "setup pass, before: setup WNS %.1f ps (slow, both corners loaded)" $wns]
 } else {
     set wns [sta::worst_slack -min -corner fast]
@@ -148,27 +227,25 @@ if {$wns >= $target} {
     # Threshold swaps alone
     # ------------------------------------------------------------------------
 
-    # A setup miss is tried first with threshold swaps alone, which keep
-    # every wire and so need no routing. Inside the global router's
-    # incremental window the same swap marked its cell's 4 nets changed, and
-    # the router dropped their wires (run r09). Outside any window, before
-    # the router had loaded its routes, the swap stopped the session in the
-    # router's change tracking, so the router opens and closes one empty
-    # window first. Even so the swapped cell's nets lost their wires in
-    # r09, so that the swap is kept without routing only where no net is
-    # left without a wire.
+    # A setup miss is tried first with threshold swaps alone. The faster
+    # flavour of a cell has the same footprint and pin shapes, so every wire
+    # stays and no routing is needed. The swaps are made on the database
+    # directly: the resizer's own swaps (repair_timing -sequence vt_swap)
+    # went through the global router's change tracking, which dropped the
+    # swapped cell's 4 nets' wires inside an incremental window and stopped
+    # the session (signal 11 in addDirtyNet) outside one (r09 database).
     if {$pass eq "setup"} {
         set snapshot [placement_snapshot]
-        global_route -start_incremental
-        global_route -end_incremental
-        repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
-            -repair_tns $repair_tns_pct -verbose
+        set swaps [vt_swap_repair $target [expr {min($eco_hold_margin, [sta::worst_slack -min -corner fast])}]]
         set wns [sta::worst_slack -max -corner slow]
         set moved [llength [eco_changed_nets $snapshot]]
         set unwired [llength [unwired_nets]]
-        puts $summary [format "threshold swaps alone: setup WNS %.1f ps, %d nets changed, %d without a wire" \
-            $wns $moved $unwired]
-        if {$wns >= $target && !$moved && !$unwired} {
+        puts $summary [format "threshold swaps alone: %d cells swapped, setup WNS %.1f ps, %d nets changed, %d without a wire" \
+            $swaps $wns $moved $unwired]
+        if {$moved || $unwired} {
+            error "threshold swaps changed $moved nets and left $unwired without a wire"
+        }
+        if {$wns >= $target} {
             file delete ${prefix}_drc.rpt
             write_db $output.odb
             file copy -force $input.spef $output.spef
@@ -177,9 +254,8 @@ if {$wns >= $target} {
     }
 }
 
-# The swaps of r09 closed setup, but the 4 nets of the swapped cell were
-# left without a wire all the same, so such nets go on to the router.
-if {!$repaired && ($wns < $target || $unwired)} {
+# What the swaps leave goes to the resizer, whose changes are routed
+if {!$repaired && $wns < $target} {
     # ------------------------------------------------------------------------
     # Repair
     # ------------------------------------------------------------------------
@@ -191,7 +267,7 @@ if {!$repaired && ($wns < $target || $unwired)} {
     remove_fill
     global_route -start_incremental
     if {$pass eq "setup"} {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct \
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_pct \
             -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     } else {
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_pct \
