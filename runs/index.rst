@@ -29,6 +29,7 @@ r06   ``28232bd``  ``c5030de``  Global route     +2.5     0        +9.7   0     
 r07   ``5cab07f``  ``8475dec``  Detailed route   -29.4    -199.6   +6.2   0         3,738 8,199
 r08   ``5cab07f``  ``11f03b8``  Sign-off         +9.2     0        +5.3   0         8     8,244
 r09   ``5cab07f``  ``7f2c468``  Sign-off         -5.4     -5.4     +3.5   0         0     8,244
+r10   ``5cab07f``  ``e0d287f``  Sign-off         +2.1     0        +3.5   0         0     8,244
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -77,4 +78,9 @@ r09    ``r09_end_to_end.rst``      SRAM gaps, a track-width clock pin and
                                    alone loses its cell's wires, so the ECO
                                    was stopped and the routed database signed
                                    in its place
+r10    ``r10_eco_swap.rst``        Threshold swaps made on the database keep
+                                   every wire: one swap closes setup on r09's
+                                   routed database without routing, and
+                                   ``signoff`` passes; the clock check still
+                                   fails
 ====== =========================== ===========================================

@@ -16,7 +16,7 @@ rdt_tracker,hold_slack_ns,0.003533
 rdt_tracker,max_delays_ns,11.25
 rdt_tracker,period_ns,1.25
 rdt_tracker,power_mw,40.7233
-rdt_tracker,setup_slack_ns,-0.005393
+rdt_tracker,setup_slack_ns,0.002118
 rdt_tracker,synth_cells,47781
 rdt_tracker,timed_endpoints,46142
 rdt_tracker,wire_length_um,561236

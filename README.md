@@ -11,60 +11,56 @@ restricted cell list at 800 MHz.
 
 <img src="runs/r09_routed_small.png" alt="Routed design, run r09" width="300">
 
-The picture is the routed design of run r09: ways on the west edge, the two
-window pairs as columns with the update logic between them, the context
-table in the north-east corner.
+The picture is the routed design of run r09, from which r10 differs by one
+threshold swap: ways on the west edge, the two window pairs as columns with
+the update logic between them, the context table in the north-east corner.
 
 ## State
 
 The design is **not signed off**. The RTL is frozen at commit `5cab07f`
 (specification, section 13.5) with the outline fixed at 158.220 x
-237.330 um. Run r09 took that RTL with the flow of `7f2c468` from a clean
-clone through every stage: detailed routing ended with no marker. The ECO
-stage did not complete: its detailed route runs its first pass over the
-whole design, and the one threshold swap that closes setup left its cell's
-nets without a wire. The routed database was taken in its place, and `make
-signoff` then ran the final stage, GDS, the project's checks, the views and
-`signoff run --record` (`runs/r09_end_to_end.rst` says how). `signoff run`
-on it passes routing, DRC, clocks, LVS, electrical, gatesim, equivalence,
-IR drop, power and the rest, with hold +3.5 ps at FF in both modes, and
-leaves one item open in `signoff/pending`: slack, setup -5.4 ps at SS on
-one path into the write data of way 0. Of the project's checks the clock
-check fails (insertion and skew of the plan, one macro clock lead), and the
-placed-instance count is over the estimate. So `make signoff` has yet to run
-the ECO to its end in one command. The flow scripts have changed since
-(`b76fafc`, the ECO alone) and have not been run in full. CI passes in a
-fresh clone of `d3d02c5`.
+237.330 um. Run r10 (flow of `e0d287f`) gives SIGNOFF PASS: `signoff run`
+passes all 28 of its checks in both modes, with setup +2.1 ps at SS and
+hold +3.5 ps at FF. It took r09's routed database, which a clean clone
+had built through every stage, and `make signoff` reran the ECO and every
+later step on it; the ECO's one threshold swap, made on the database with
+every wire kept, took setup from -5.4 ps to +2.1 ps (`runs/r10_eco_swap.rst`).
+The project's clock check still fails, so `make signoff` ends in a failure:
+core_clk insertion 386.2 ps and skew 105.9 ps against 350 ps and 80 ps, and
+one macro clock lead out of its window. The placed-instance count is over
+the estimate. Both stand in `signoff/pending`. `make signoff` from a clean clone of
+`e0d287f` through every stage in one command has not yet been run. CI
+passes in a fresh clone of `e0d287f`.
 Each figure below names its run, and the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | -5.4 ps on one path (`u_window.last_done_reg` into way 0's `wd_in[57]`), met on the other 22,705 endpoints | r09, `signoff` | missed by 5.4 ps |
-| Hold at FF | 8 ps uncertainty | +3.5 ps in both modes | r09, `signoff` | met |
-| Clock insertion, skew | 350 ps, 80 ps | 386.2 ps, 105.9 ps routed at SS with the macros counted | r09, `make clock-check` | missed |
-| Macro clock lead | 40 +/- 20 ps | 14.8 to 45.7 ps; way 2 at 14.8 ps | r09, `make clock-check` | missed on one macro |
-| Clock slew at TT | 60 ps | 36.5 ps | r09, `signoff` | met |
-| cfg_clk, scan shift | 10 ns | cfg_clk insertion 142.7 ps, skew 15.4 ps; shift hold as in func | r09 | met |
-| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass, port skew 43.4 ps | r09, `signoff` | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +2.1 ps (`u_window.last_done_reg` into way 3's `wd_in[54]`) | r10, `signoff` | met |
+| Hold at FF | 8 ps uncertainty | +3.5 ps in both modes | r10, `signoff` | met |
+| Clock insertion, skew | 350 ps, 80 ps | 386.2 ps, 105.9 ps routed at SS with the macros counted | r10, `make clock-check` | missed |
+| Macro clock lead | 40 +/- 20 ps | 14.8 to 45.7 ps; way 2 at 14.8 ps | r10, `make clock-check` | missed on one macro |
+| Clock slew at TT | 60 ps | 36.5 ps | r10, `signoff` | met |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 142.7 ps, skew 15.4 ps; shift hold as in func | r10 | met |
+| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass, port skew 43.4 ps | r10, `signoff` | met |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `5cab07f` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `5cab07f` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` at `5cab07f` | met |
-| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r09 routed | met |
-| Idle standard-cell power | 15% of full load | 11.67% of the workload's (TT, routed netlist with its SPEF) | `make idle-power`, r09 routed | met |
-| SLVT share | 32% of instances | 7.01% | cell audit of the routed database, r09 | met |
-| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r09 | met |
-| Static IR drop | 3% per rail | 1.80% (VDD), 1.70% (VSS) | `signoff` ir, r09 | met |
-| Starting utilization, outline | 53%, 2:3 portrait | 52.99%, 158.220 x 237.330 um; 55.93% routed | r09 | met |
-| Placed instances | about 50,000 | 52,347 logic instances routed, 57,631 with taps at global route | r09 | over by the taps and hold buffers |
-| Routing, DRC | no marker | 0 router markers; `signoff` routing and drc pass | r09 | met |
-| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r09 | met |
-| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r09 routed | met |
-| Full-load power | | 40.72 mW on the workload at TT | `signoff` power, r09 | figure |
+| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r10 routed | met |
+| Idle standard-cell power | 15% of full load | 11.67% of the workload's (TT, routed netlist with its SPEF) | `make idle-power`, r10 routed | met |
+| SLVT share | 32% of instances | 7.01% | cell audit of the routed database, r10 | met |
+| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r10 | met |
+| Static IR drop | 3% per rail | 1.80% (VDD), 1.70% (VSS) | `signoff` ir, r10 | met |
+| Starting utilization, outline | 53%, 2:3 portrait | 52.99%, 158.220 x 237.330 um; 55.93% routed | r09, r10 | met |
+| Placed instances | about 50,000 | 52,347 logic instances routed, 57,631 with taps at global route | r09, r10 | over by the taps and hold buffers |
+| Routing, DRC | no marker | 0 router markers; `signoff` routing and drc pass | r10 | met |
+| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r10 | met |
+| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r10 routed | met |
+| Full-load power | | 40.72 mW on the workload at TT | `signoff` power, r10 | figure |
 
 The open items are listed in `signoff/pending`. The run records say what
-was run on which database, `runs/r09_signoff_summary.txt` holds the
-sign-off summary, `runs/r09_checks.txt` the project's checks, and
-`runs/signoff.csv` the recorded figures of r09.
+was run on which database, `runs/r10_signoff_summary.txt` holds the
+sign-off summary, `runs/r10_checks.txt` the project's checks, and
+`runs/signoff.csv` the recorded figures of r10.
 
 ## Layout of the repository
 
