@@ -190,7 +190,7 @@ The findings are given in the table below. Runs set in code type, such as
        matches are registered in S3 (Specification, sections 3.2 and 7.2).
      - Placed timing at the slow corner of the first netlist after global
        placement, then sign-off slack
-     - Closed: run r02 has +26.4 ps of setup slack placed, and sign-off of run r10 gives +2.1 ps of setup slack at SS after one threshold swap in the ECO (r09 routed: -5.4 ps)
+     - Closed: run r02 has +26.4 ps of setup slack placed, and sign-off gives +2.1 ps (r10) and +2.9 ps (r11, clean clone) of setup slack at SS after one threshold swap in the ECO
    * - DR-15
      - Macro hold needs 63 ps at the fast corner, and a clock lead set at the
        slow corner shrinks there. About 900 macro inputs are driven straight
@@ -201,7 +201,7 @@ The findings are given in the table below. Runs set in code type, such as
        12).
      - Sign-off hold slack at the fast corner, skew script with macros
        included
-     - Open: in runs r09 and r10 every macro input meets hold at FF in sign-off (hold +3.5 ps over the design), but the clock check finds way 2 leading by 14.8 ps (r08: ways 0 and 1 at 4.4 and 19.8 ps)
+     - Open: in runs r10 and r11 every macro input meets hold at FF in sign-off (hold +3.5 and +5.5 ps over the design), but the clock check finds way 2 leading by 14.8 and 19.0 ps (r08: ways 0 and 1 at 4.4 and 19.8 ps)
    * - DR-16
      - In idle each way was free in each phase B, so a full-rate aging scan
        loaded about 330 flip-flops a frame. That is about 14% of full-load

@@ -30,6 +30,7 @@ r07   ``5cab07f``  ``8475dec``  Detailed route   -29.4    -199.6   +6.2   0     
 r08   ``5cab07f``  ``11f03b8``  Sign-off         +9.2     0        +5.3   0         8     8,244
 r09   ``5cab07f``  ``7f2c468``  Sign-off         -5.4     -5.4     +3.5   0         0     8,244
 r10   ``5cab07f``  ``e0d287f``  Sign-off         +2.1     0        +3.5   0         0     8,244
+r11   ``5cab07f``  ``e0d287f``  Sign-off         +2.9     0        +5.5   0         0     8,243
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -83,4 +84,10 @@ r10    ``r10_eco_swap.rst``        Threshold swaps made on the database keep
                                    routed database without routing, and
                                    ``signoff`` passes; the clock check still
                                    fails
+r11    ``r11_end_to_end.rst``      ``make signoff`` from a clean clone runs
+                                   every stage with the ECO in one command;
+                                   the database differs from r09's from the
+                                   clock tree's placement on, and sign-off
+                                   finds 7 pins up to 6.1 ps over the slew
+                                   limit at SS
 ====== =========================== ===========================================
