@@ -203,11 +203,16 @@ set summary [open ${prefix}_summary.txt w]
 
 report_corner_timing ${prefix}_before_timing.txt
 
-# Repair runs with the test inputs free, as every earlier stage did
+# Repair runs with the test inputs free, as every earlier stage did. The
+# setup pass also repairs slew and load, which sign-off checks at both
+# corners and which extraction can push past the Liberty limits.
+set slews 0
 if {$pass eq "setup"} {
     set wns [sta::worst_slack -max -corner slow]
     set target $eco_setup_margin
-    puts $summary [format "setup pass, before: setup WNS %.1f ps (slow, both corners loaded)" $wns]
+    set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts $summary [format "setup pass, before: setup WNS %.1f ps (slow, both corners loaded), %d slew or load violations" \
+        $wns $slews]
 } else {
     set wns [sta::worst_slack -min -corner fast]
     set target 0.0
@@ -216,7 +221,7 @@ if {$pass eq "setup"} {
 
 set repaired 0
 set unwired 0
-if {$wns >= $target} {
+if {$wns >= $target && !$slews} {
     puts "eco: nothing to repair in the $pass pass"
     puts $summary "nothing to repair"
     file delete ${prefix}_drc.rpt
@@ -234,7 +239,7 @@ if {$wns >= $target} {
     # went through the global router's change tracking, which dropped the
     # swapped cell's 4 nets' wires inside an incremental window and stopped
     # the session (signal 11 in addDirtyNet) outside one (r09 database).
-    if {$pass eq "setup"} {
+    if {$pass eq "setup" && $wns < $target} {
         set snapshot [placement_snapshot]
         set swaps [vt_swap_repair $target [expr {min($eco_hold_margin, [sta::worst_slack -min -corner fast])}]]
         set wns [sta::worst_slack -max -corner slow]
@@ -245,7 +250,7 @@ if {$wns >= $target} {
         if {$moved || $unwired} {
             error "threshold swaps changed $moved nets and left $unwired without a wire"
         }
-        if {$wns >= $target} {
+        if {$wns >= $target && !$slews} {
             file delete ${prefix}_drc.rpt
             write_db $output.odb
             file copy -force $input.spef $output.spef
@@ -255,7 +260,7 @@ if {$wns >= $target} {
 }
 
 # What the swaps leave goes to the resizer, whose changes are routed
-if {!$repaired && $wns < $target} {
+if {!$repaired && ($wns < $target || $slews)} {
     # ------------------------------------------------------------------------
     # Repair
     # ------------------------------------------------------------------------
@@ -267,6 +272,9 @@ if {!$repaired && $wns < $target} {
     remove_fill
     global_route -start_incremental
     if {$pass eq "setup"} {
+        if {$slews} {
+            repair_design -slew_margin 5 -cap_margin 5
+        }
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_pct \
             -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     } else {
@@ -335,6 +343,7 @@ if {!$repaired && $wns < $target} {
 
 report_corner_timing ${prefix}_timing.txt
 report_utilization ${prefix}_util.txt
+puts $summary "after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
 puts $summary "after: [string trim [regsub -all -line {^mode } [exec grep {^mode} ${prefix}_timing.txt] {}]]"
 puts $summary [string trim [read_file ${prefix}_util.txt]]
 close $summary

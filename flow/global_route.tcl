@@ -30,7 +30,12 @@ puts $summary "global route overflow 0 (first pass)"
 estimate_parasitics -global_routing
 report_corner_timing $build_dir/5_grt_before_repair_timing.txt
 
-repair_design
+# Extraction of the routed wires raised 7 slews at SS past the Liberty's
+# 320 ps by up to 6.1 ps (2%) in r11, so slew and load are repaired with a
+# margin here.
+set slew_margin_pct 10
+set cap_margin_pct  10
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_design.rpt
@@ -45,6 +50,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestio
 estimate_parasitics -global_routing
 report_corner_timing $build_dir/5_grt_timing.txt
 report_clock_arrivals $build_dir/5_grt_clock.txt
+puts $summary "max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
 
 # ----------------------------------------------------------------------------
 # Antennas
