@@ -35,8 +35,12 @@ clean clone) through the ECO and every later step, and gave SIGNOFF PASS
 on all 28 checks; its clock check failed in the same way
 (`runs/r10_eco_swap.rst`). The two runs differ from the clock tree's
 detailed placement on although their inputs and thread count were the
-same, so the flow does not repeat exactly. CI passes in a fresh clone of
-`e0d287f`.
+same, so the flow does not repeat exactly.
+
+The flow has changed since r11. From `f1910e0` the repair after global
+route keeps a 10% slew and load margin, and the ECO sends slew and load
+violations to the resizer, whose buffers it routes. Neither has been
+through `make signoff` yet. CI passes in a fresh clone of `f1910e0`.
 Each figure below names its run, and the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
