@@ -106,3 +106,21 @@ check passes (cell audit with SLVT at 7.01%, floorplan rules, reset
 simulation, 99.21% of flops gated, idle power at 11.67%, scan shift
 through all 8 chains). The placed-instance count, 52,334 logic instances,
 stays over the estimate of about 50,000.
+
+5. Fix that followed
+====================
+
+From ``f1910e0`` the design repair after global route keeps a 10% margin
+on slew and load (``repair_design -slew_margin 10 -cap_margin 10``), and
+the ECO's setup pass counts slew and load violations and sends any to the
+resizer (``repair_design`` with a 5% margin), whose buffers it places and
+routes. Neither change has been through ``make signoff``. Two stages were
+run alone on r11's databases at fewer threads:
+
+* Global route on r11's clock-tree database: the margin found 7 slew
+  violations, resized 1 cell and added 12 buffers on 6 nets. Setup stayed
+  at +0.8 ps and hold at +10.0 ps, and no slew or load violation was left.
+* The ECO's setup pass on r11's routed database kept its threshold swap
+  (setup +2.9 ps), then the resizer found 2 nets over the limit and added
+  4 buffers, and the detailed route of the change began over the whole
+  design. Its outcome is not part of this record.

@@ -24,7 +24,7 @@ project's checks, the views and `signoff run`. Sign-off passes 27 of its
 28 checks, with setup +2.9 ps at SS and hold +5.5 ps at FF in both modes
 after one threshold swap in the ECO. It fails electrical: 7 pins are 1.8
 to 6.1 ps over the 320 ps slew limit at SS, because the repair after
-global route keeps no slew margin and the ECO does not repair slew
+global route kept no slew margin and the ECO did not repair slew
 (`runs/r11_end_to_end.rst`). The project's clock check fails as well:
 core_clk insertion 391.1 ps and skew 107.5 ps against 350 ps and 80 ps,
 and way 2's clock lead 1 ps short of its window. The placed-instance
