@@ -120,7 +120,16 @@ run alone on r11's databases at fewer threads:
 * Global route on r11's clock-tree database: the margin found 7 slew
   violations, resized 1 cell and added 12 buffers on 6 nets. Setup stayed
   at +0.8 ps and hold at +10.0 ps, and no slew or load violation was left.
-* The ECO's setup pass on r11's routed database kept its threshold swap
-  (setup +2.9 ps), then the resizer found 2 nets over the limit and added
-  4 buffers, and the detailed route of the change began over the whole
-  design. Its outcome is not part of this record.
+* The ECO's setup pass on r11's routed database (8 threads) kept its
+  threshold swap (setup +2.9 ps), then the resizer found 2 nets over the
+  limit and added 4 buffers. The detailed route of the change ran its
+  first pass over the whole design (308 violations at 50%, 501 at 70%,
+  25 GB) and stopped after 59 minutes::
+
+      [ERROR DRT-1231] Pin u_regs.live\[87\]_reg/SE does not have access point
+      Error: eco.tcl, 338 DRT-1231
+
+  The pin's net was not among those that the ECO changed. The ECO wrote no
+  database, so with this change ``make signoff`` stops in the ECO wherever
+  the routed database misses slew. A pin left without an access point
+  needs its net's wires destroyed and the route run again.

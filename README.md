@@ -40,7 +40,10 @@ same, so the flow does not repeat exactly.
 The flow has changed since r11. From `f1910e0` the repair after global
 route keeps a 10% slew and load margin, and the ECO sends slew and load
 violations to the resizer, whose buffers it routes. Neither has been
-through `make signoff` yet. CI passes in a fresh clone of `f1910e0`.
+through `make signoff` yet. Run alone on r11's routed database, that ECO
+added 4 buffers and its detailed route stopped on a pin without an access
+point (DRT-1231) on a net that it had not changed, so the ECO's routing
+remains open. CI passes in a fresh clone of `f1910e0`.
 Each figure below names its run, and the runs are in `runs/index.rst`.
 
 | Target (specification) | Limit | Measured | Run | State |
