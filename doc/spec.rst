@@ -23,8 +23,9 @@ What is seen at the ports and registers is given in the Interface document.
 This specification gives the implementation behind it.
 
 The block is built flat, as one level, in ASAP7 with the restricted cell list
-of section 9. It is planned at about 50,000 placed instances and nine SRAM
-macros. A flat run of this size is expected to reach GDS in under two hours
+of section 9. It was estimated at about 50,000 placed instances and nine
+SRAM macros; its planned size is the measured one of section 12, 52,334
+placed logic instances. A flat run of this size is expected to reach GDS in under two hours
 on eight cores, so a partition would add budgets and abstracts without
 shortening the loop.
 
@@ -960,6 +961,13 @@ Wrappers                          500
 Clock tree, repair and hold       5,000
 Total                             about 47,000
 ================================= ==========
+
+``STASH_DEPTH`` was set to 18 at first synthesis, the value in range whose
+size came nearest the estimate. The planned size is the measured one at that
+depth: 52,334 logic instances in the routed database, without taps and fill
+(run r11), and 57,618 with the taps at global route. It is 4.7% over the
+estimate of 50,000 and is taken as the planned size; the design is neither
+padded nor cut to meet the estimate.
 
 A stash entry costs about 500 cells, and the accepted range spans about 39,000
 to 55,000 instances. The hold buffers are about 1,800 of the 5,000, two for

@@ -84,3 +84,7 @@ max = 2.0
 [[goal]]
 figure = "bench_placement_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 37551

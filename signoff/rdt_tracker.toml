@@ -5,9 +5,10 @@ include = "signoff/rdt_tracker.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The locked planned size is 100,000 cells, twice the specification's 50,000
-# placed instances, so the synthesized-size bar is tightened back to 1.5 x
-# 50,000 cells.
+# The locked planned size of 100,000 cells is a ceiling at twice the
+# estimate of 50,000 placed instances, since synthesis settings alone move
+# the count by half. The synthesized-size bar is tightened to 0.75 of it,
+# 75,000 cells, which is 1.5 times the estimate.
 [limits]
 size_ratio = 0.75
 
