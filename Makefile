@@ -8,7 +8,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON := design.json
 BUILD       ?= build/flow
 export FLOW_BUILD := $(BUILD)
-THREADS     ?= 8
+# Every stage that make signoff runs uses one pinned thread count: OpenROAD's
+# placers and routers give results that depend on the thread count, so the
+# release figures hold only at this count. Other counts serve experiments and
+# CI, and make signoff refuses them.
+SIGNOFF_THREADS := 12
+THREADS     ?= $(SIGNOFF_THREADS)
 export FLOW_THREADS := $(THREADS)
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 
@@ -246,10 +251,13 @@ audit: $(BUILD)/3_place.odb
 # then the signoff command on the whole design
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff check-threads
+check-threads:
+	@if [ "$(THREADS)" != "$(SIGNOFF_THREADS)" ]; then \
+	    echo "make signoff runs at THREADS=$(SIGNOFF_THREADS) only, not $(THREADS)"; exit 1; fi
 # Every step runs even after a failing one, so that one run reports every
 # miss; the target fails at the end if any step failed.
-signoff: signoff-flow
+signoff: check-threads signoff-flow
 	@failed=""; \
 	$(MAKE) checks GATING_ODB=$(BUILD)/6_final.odb POWER_ODB=$(BUILD)/6_final.odb CLOCK_ODB=$(BUILD)/6_final.odb \
 	    CLOCK_SPEF=$(BUILD)/6_final.spef POWER_SPEF=$(BUILD)/6_final.spef POWER_NETLIST=$(BUILD)/6_final.v \
