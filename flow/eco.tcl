@@ -22,6 +22,8 @@ source flow/common.tcl
 # The ECO repairs setup to a small margin, so that a difference of a
 # picosecond or two between the flow's timing and sign-off's leaves no miss.
 set eco_setup_margin 2.0
+# Detailed route runs at most this many times, each after DRT-1231
+set eco_route_attempts 4
 
 set pass $::env(ECO_PASS)
 if {$pass eq "setup"} {
@@ -320,12 +322,54 @@ if {!$repaired && ($wns < $target || $slews)} {
 
     # A repair that changed nothing leaves the routing as it was. The router
     # keeps every wire that it finds clean and routes the destroyed nets.
+    #
+    # The router takes the whole design even so: it loads every wire, finds
+    # access points for every instance and visits every tile in its first
+    # pass, so an ECO route costs about as much as a first pass of the full
+    # route. It can stop on DRT-1231, an instance pin left without an access
+    # point, on a net that the repair never touched (r11's routed database,
+    # u_regs.live[87]_reg/SE). The wires of that pin's net are then destroyed
+    # as well and the route runs again, up to eco_route_attempts times.
     if {[llength $touched]} {
-        detailed_route \
-            -output_drc ${prefix}_drc.rpt \
-            -droute_end_iter $drt_end_iteration \
-            -verbose 1
-        puts $summary "detailed route markers [count_drc_markers ${prefix}_drc.rpt]"
+        set attempt 0
+        while 1 {
+            incr attempt
+            # An error's Tcl message is its code alone, so the router's
+            # output is kept in a file for the pin's name.
+            set route_log ${prefix}_route_$attempt.log
+            if {![catch {
+                tee -file $route_log {
+                    detailed_route \
+                        -output_drc ${prefix}_drc.rpt \
+                        -droute_end_iter $drt_end_iteration \
+                        -verbose 1
+                }
+            } message]} {
+                break
+            }
+            set pin_name ""
+            if {$message eq "DRT-1231"} {
+                regexp {DRT-1231\] Pin (\S+) does not have access point} [read_file $route_log] -> pin_name
+            }
+            if {$attempt >= $eco_route_attempts || $pin_name eq ""} {
+                error "ECO detailed route, attempt $attempt: $message (see $route_log)"
+            }
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\[ \\\[ \] \\\]} [string map {\\ {}} $pin_name]]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "ECO detailed route, attempt $attempt: no net on pin $pin_name ($message)"
+            }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts $summary "detailed route attempt $attempt stopped on DRT-1231 at $pin_name; the wires of [$net getName] were destroyed"
+            puts "eco: route attempt $attempt stopped on DRT-1231 at $pin_name, net [$net getName] unrouted, routing again"
+        }
+        puts $summary "detailed route markers [count_drc_markers ${prefix}_drc.rpt] after $attempt attempts"
     } else {
         file delete ${prefix}_drc.rpt
     }
