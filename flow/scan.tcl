@@ -149,36 +149,16 @@ proc split_by_x {units parts} {
     return $groups
 }
 
-# Orders units in bands of scan_band um that alternate direction, going up
-# or down the rows.
-proc serpentine {units direction} {
-    global scan_band
-    set band [dbu $scan_band]
-    set rows [dict create]
-    foreach unit $units {
-        dict lappend rows [expr {[lindex $unit 1] / $band}] $unit
-    }
-    set keys [lsort -integer [dict keys $rows]]
-    if {$direction eq "down"} {
-        set keys [lreverse $keys]
-    }
-    set ordered {}
-    set eastward [expr {$direction eq "up"}]
-    foreach key $keys {
-        set row [lsort -integer -index 0 [dict get $rows $key]]
-        if {!$eastward} {
-            set row [lreverse $row]
-        }
-        lappend ordered {*}$row
-        set eastward [expr {!$eastward}]
-    }
-    return $ordered
-}
-
-# Orders one group up its west half and down its east half, so the chain
-# starts and ends at the south edge where the scan pins are. Flops behind
-# one clock net follow each other, because a link between two clock
+# Orders one group as a path that leaves the south edge in its west half
+# and comes back to it in its east half, where the scan pins are. Flops
+# behind one clock net follow each other, because a link between two clock
 # branches pays the clock path's derates in hold and would need a delay.
+# Each clock net's flops form a short path of their own, and the paths are
+# chained end to nearest end and then improved by 2-opt, so that long
+# hookups, each of which hangs on a functional output, are few: on one
+# global placement of the flow at 8812711, the banded serpentine that came
+# before left 163 hookups over 25 um and up to 163 um, this order 92 and up
+# to 153 um, the longest within a clock net, and 24% less wire.
 proc order_group {units} {
     set nets [dict create]
     foreach unit $units {
@@ -187,6 +167,7 @@ proc order_group {units} {
     }
     set clusters {}
     dict for {name members} $nets {
+        set members [nearest_path $members]
         set x 0.0
         set y 0.0
         foreach unit $members {
@@ -197,17 +178,175 @@ proc order_group {units} {
         lappend clusters [list [expr {round($x / $count)}] [expr {round($y / $count)}] $members]
     }
     lassign [split_by_x $clusters 2] west east
-    set ordered {}
-    set last_y 0
-    foreach half [list $west $east] direction {up down} {
-        foreach cluster [serpentine $half $direction] {
-            set way [expr {$last_y <= [lindex $cluster 1] ? "up" : "down"}]
-            set members [serpentine [lindex $cluster 2] $way]
-            lappend ordered {*}$members
-            set last_y [lindex $members end 1]
+    set bottom [tcl::mathfunc::min {*}[lmap cluster $clusters {lindex $cluster 1}]]
+    set anchors {}
+    set halves {}
+    foreach half [list $west $east] direction {forward backward} {
+        set x 0
+        foreach cluster $half {
+            incr x [lindex $cluster 0]
         }
+        set start [list [expr {$x / max([llength $half], 1)}] $bottom]
+        lappend anchors [list $start $start]
+        set paths [chain_paths [lmap cluster $half {lindex $cluster 2}] $start]
+        if {$direction eq "backward"} {
+            set paths [lreverse [lmap path $paths {lreverse $path}]]
+        }
+        lappend halves $paths
+    }
+    set seq [two_opt [concat [lrange $anchors 0 0] {*}$halves [lrange $anchors 1 1]]]
+    set ordered {}
+    foreach path [lrange $seq 1 end-1] {
+        lappend ordered {*}$path
     }
     return $ordered
+}
+
+# Chains the paths of one half from a start point at its south edge: each
+# step takes the path with the end nearest the last flop, entered at that
+# end. The east half is chained from its own start and then reversed, so
+# that the chain leaves and returns at the south edge where the scan pins
+# are.
+proc chain_paths {paths start} {
+    set chained {}
+    set here $start
+    while {[llength $paths]} {
+        set best 0
+        set best_d -1
+        set flip 0
+        set i 0
+        foreach path $paths {
+            set d0 [distance [lindex $path 0] $here]
+            set d1 [distance [lindex $path end] $here]
+            if {$best_d < 0 || min($d0, $d1) < $best_d} {
+                set best_d [expr {min($d0, $d1)}]
+                set best $i
+                set flip [expr {$d1 < $d0}]
+            }
+            incr i
+        }
+        set path [lindex $paths $best]
+        if {$flip} {
+            set path [lreverse $path]
+        }
+        lappend chained $path
+        set here [lindex $path end]
+        set paths [lreplace $paths $best $best]
+    }
+
+    return $chained
+}
+
+# The greedy steps leave long jumps back to paths passed over, and the two
+# halves meet where they happen to end. Runs of paths are then reversed,
+# each path turned end for end, while that shortens the junctions (2-opt on
+# paths). The first and last entries are the start points at the south
+# edge and stay in place.
+proc two_opt {seq} {
+    set count [llength $seq]
+    set improved 1
+    set sweeps 0
+    while {$improved && $sweeps < 30} {
+        set improved 0
+        incr sweeps
+        for {set i 0} {$i < $count - 3} {incr i} {
+            set a_end [lindex $seq $i end]
+            set b_start [lindex $seq [expr {$i + 1}] 0]
+            set ab [distance $a_end $b_start]
+            for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
+                set c_end [lindex $seq $j end]
+                set d_start [lindex $seq [expr {$j + 1}] 0]
+                set before [expr {$ab + [distance $c_end $d_start]}]
+                set after [expr {[distance $a_end $c_end] + [distance $b_start $d_start]}]
+                if {$after < $before} {
+                    set run [lrange $seq [expr {$i + 1}] $j]
+                    set run [lreverse [lmap path $run {lreverse $path}]]
+                    set seq [lreplace $seq [expr {$i + 1}] $j {*}$run]
+                    set b_start [lindex $seq [expr {$i + 1}] 0]
+                    set ab [distance $a_end $b_start]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $seq
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Orders the units of one clock net as a path: it starts at the unit
+# furthest from the net's centroid and steps to the nearest unit left, then
+# takes out crossings by reversing segments (2-opt) while that shortens the
+# path. The units of a clock net lie close together, so the path is short
+# everywhere except where the net's registers stand apart.
+proc nearest_path {units} {
+    set count [llength $units]
+    if {$count < 3} {
+        return $units
+    }
+    set cx 0.0
+    set cy 0.0
+    foreach unit $units {
+        set cx [expr {$cx + [lindex $unit 0]}]
+        set cy [expr {$cy + [lindex $unit 1]}]
+    }
+    set centroid [list [expr {$cx / $count}] [expr {$cy / $count}]]
+    set start 0
+    set far -1
+    for {set i 0} {$i < $count} {incr i} {
+        set d [distance [lindex $units $i] $centroid]
+        if {$d > $far} {
+            set far $d
+            set start $i
+        }
+    }
+    set left [lreplace $units $start $start]
+    set path [list [lindex $units $start]]
+    while {[llength $left]} {
+        set here [lindex $path end]
+        set best 0
+        set best_d -1
+        set i 0
+        foreach unit $left {
+            set d [distance $unit $here]
+            if {$best_d < 0 || $d < $best_d} {
+                set best_d $d
+                set best $i
+            }
+            incr i
+        }
+        lappend path [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    if {$count > $::scan_two_opt_limit} {
+        return $path
+    }
+    set improved 1
+    set sweeps 0
+    while {$improved && $sweeps < 20} {
+        set improved 0
+        incr sweeps
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $path $i]
+            set b [lindex $path [expr {$i + 1}]]
+            set ab [distance $a $b]
+            for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+                set c [lindex $path $j]
+                set d [lindex $path [expr {$j + 1}]]
+                if {[distance $a $c] + [distance $b $d] < $ab + [distance $c $d]} {
+                    set path [concat [lrange $path 0 $i] \
+                        [lreverse [lrange $path [expr {$i + 1}] $j]] \
+                        [lrange $path [expr {$j + 1}] end]]
+                    set b [lindex $path [expr {$i + 1}]]
+                    set ab [distance $a $b]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $path
 }
 
 proc port_x {name} {
@@ -318,6 +457,7 @@ proc next_flop {net} {
 }
 
 set lengths {}
+set all_hops {}
 set file [open $build_dir/scan_chains.txt w]
 puts $file "# Scan chains of $top, one block per chain, from scan_in to scan_out."
 puts $file "# chain INDEX CLOCK SCAN_IN SCAN_OUT LENGTH PARITY"
@@ -358,18 +498,32 @@ foreach index [lsort -integer [dict keys $chains]] {
     }
     puts $file "end"
 
-    # Wire length of the chain by Manhattan steps between flop centers
+    # Wire length of the chain by Manhattan steps between flop centers, and
+    # its longest hookups, each of which hangs on a functional output
     set wire 0
     set previous ""
+    set hops {}
     foreach inst $order {
         lassign [center $inst] x y
         if {$previous ne ""} {
-            lassign $previous px py
-            set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+            lassign $previous px py pname
+            set step [expr {abs($x - $px) + abs($y - $py)}]
+            set wire [expr {$wire + $step}]
+            lappend hops [list $step $pname [$inst getName]]
         }
-        set previous [list $x $y]
+        set previous [list $x $y [$inst getName]]
     }
-    puts [format "scan: chain %d %-8s %5d flops, %8.1f um between flops" $index $domain $length [microns $wire]]
+    set hops [lsort -integer -decreasing -index 0 $hops]
+    set long 0
+    foreach hop $hops {
+        if {[microns [lindex $hop 0]] > $scan_long_hop} {
+            incr long
+        }
+    }
+    lassign [lindex $hops 0] step from to
+    puts [format "scan: chain %d %-8s %5d flops, %8.1f um between flops, longest hookup %.1f um (%s to %s), %d over %.0f um" \
+        $index $domain $length [microns $wire] [microns $step] $from $to $long $scan_long_hop]
+    lappend all_hops {*}$hops
 }
 close $file
 puts [format "scan: %d flops on %d chains, %d to %d a chain" \

@@ -156,7 +156,10 @@ set scan_chains {
     core_clk {0 1 2 3 4 5 6}
     cfg_clk  {7}
 }
-set scan_band        5.0
+# A clock net's flops are ordered as a path improved by 2-opt up to this
+# many flops, and a hookup longer than scan_long_hop um is counted.
+set scan_two_opt_limit 400
+set scan_long_hop      25.0
 # First stage of each synchronizer kind, and how its second stage is named
 set scan_sync_stages {
     {*_sync.meta*     _sync.meta _sync.q}
