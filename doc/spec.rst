@@ -805,16 +805,51 @@ fakeram7_2048x39 1       3.0            3.0
 8.1 Clock tree
 --------------
 
-The ``core_clk`` root is at the middle of the west edge. Clock gates sit at
-two levels, one gate per unit at the top of the tree and group gates below
-it, so that an idle unit stops its whole subtree. Each macro clock pin has
-a gate in its wrapper, enabled for its access.
+The ``core_clk`` root is at the middle of the west edge. Every register and
+macro clock pin passes exactly one clock gate. The RTL has one gate per unit
+and a gate in each SRAM wrapper, and synthesis infers a gate for each group
+of registers that share an enable (at least 3 of them). A group gate or an
+SRAM gate behind a unit's gate would put two gates, and the buffers of two
+subtrees, on one clock path. The floorplan stage therefore merges each such
+pair: the lower gate takes the ungated clock, and its enable becomes the AND
+of the unit's enable and its own. Every gate also opens on ``test_mode``, so
+the merged gate opens when (E1 or T) and (E2 or T), which is (E1 and E2) or
+T, exactly when the stacked pair did; an idle unit still stops every one of
+its registers and its macros, while the tree up to the gates runs, which
+the idle power of section 8.3 includes. A unit gate keeps the registers that
+have no enable of their own.
+
+A gate that drives more than 32 registers is cloned per placement cluster
+before the tree is built: its registers are halved at the median of their
+longer span until each group holds at most 32, and each copy stands at the
+middle of its group. One tree from the root then reaches every gate, every
+ungated register and every SRAM gate at one depth, and each gate drives one
+leaf cluster.
 
 Insertion delay is capped at 350 ps and skew at 80 ps, both counted over all
-register clock pins, macros included. Two stacked gates take about 100 ps of
-the cap, which leaves about 250 ps for the trunk and the leaf buffers. Port
-registers sit near their pins, and their clock arrives within 30 ps of the
-mean register arrival.
+register clock pins, macros included. The budget of the tree at the slow
+corner is given in the table below. The delays are those of the SS Liberty
+on the tree of the clock tree stage, with parasitics estimated from
+placement (``BUFx12f`` of the SLVT flavour for every buffer, gates on SLVT);
+a stage of the trunk drives 10 to 25 fF and takes 25 to 30 ps.
+
+================================= ========= =============================
+Stage                             Budget    Measured at the tree stage
+================================= ========= =============================
+Port and root buffer at the pin   50 ps     47 ps
+Trunk, four levels                120 ps    112 ps (47 to 159 ps)
+Balance and leaf to the gate      60 ps     57 ps (159 to 216 ps)
+Clock gate                        25 ps     20 ps
+Two levels under the gate         60 ps     37 to 55 ps
+Total to the registers            315 ps    273 ps mean, 293 ps latest
+Margin to the 350 ps cap          35 ps     57 ps
+================================= ========= =============================
+
+The measured column comes from a build of the flow at the commit that
+brought in this structure, at the clock tree stage; it is not a routed
+figure. Skew comes from the depth of the balance chains and the load of
+each leaf: 60 ps at that stage against 80 ps. Port registers sit near their
+pins, and their clock arrives within 30 ps of the mean register arrival.
 
 8.2 Macro clocks and hold
 -------------------------

@@ -28,6 +28,72 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Stacked clock gates merged
+# ----------------------------------------------------------------------------
+
+# A clock gate whose clock comes from another gate's output (a register
+# bank's gate inferred by synthesis behind its unit's gate, or an SRAM's
+# gate behind its unit's) takes the upper gate's clock instead, and its
+# enable becomes the AND of both enables. Every gate opens on test_mode
+# (checked above), so the merged gate opens when (E1 | T) & (E2 | T) =
+# (E1 & E2) | T, as the stacked pair did: each register keeps its clock
+# cycles and passes exactly one gate. An upper gate left without loads is
+# removed.
+proc gate_of_net {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set inst [$pin getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+set and_master [$db findMaster $clock_gate_and]
+if {$and_master eq "NULL"} {
+    error "no cell $clock_gate_and for merged clock gate enables"
+}
+set merged 0
+set uppers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set upper [gate_of_net [[$inst findITerm CLK] getNet]]
+    if {$upper eq ""} {
+        continue
+    }
+    set upper_clock [[$upper findITerm CLK] getNet]
+    if {[gate_of_net $upper_clock] ne ""} {
+        error "clock gate [$upper getName] is itself behind a clock gate"
+    }
+    set name gate_merge_[incr merged]
+    set and [odb::dbInst_create $block $and_master $name]
+    set enable [odb::dbNet_create $block ${name}_en]
+    [$and findITerm A] connect [[$upper findITerm ENA] getNet]
+    [$and findITerm B] connect [[$inst findITerm ENA] getNet]
+    [$and findITerm Y] connect $enable
+    [$inst findITerm ENA] disconnect
+    [$inst findITerm ENA] connect $enable
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $upper_clock
+    dict set uppers [$upper getName] $upper
+}
+set removed 0
+dict for {name upper} $uppers {
+    set net [[$upper findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $upper
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "floorplan: $merged stacked clock gates merged with the gate above, $removed upper gates left without loads removed"
+
+# ----------------------------------------------------------------------------
 # Synthesis buffers
 # ----------------------------------------------------------------------------
 

@@ -59,6 +59,8 @@ set dont_use_file $build_dir/dont_use.txt
 set clock_period_ps   1250
 set clock_gate_cell   ICGx2_ASAP7_75t_R
 set clock_gate_min    3
+# Enables of stacked clock gates are merged by this cell (flow/floorplan.tcl)
+set clock_gate_and    AND2x2_ASAP7_75t_R
 set tie_high          {TIEHIx1_ASAP7_75t_L H}
 set tie_low           {TIELOx1_ASAP7_75t_L L}
 set pass_buffer       {BUFx2_ASAP7_75t_L A Y}
@@ -179,6 +181,8 @@ set cts_gate_vt      SL
 set cts_wire_layer   M5
 set cts_cluster_size 50
 set cts_cluster_um   70
+# A clock gate that drives more registers is cloned per placement cluster
+set cts_gate_fanout  32
 # A buffer that drives only registers moves to their middle when farther
 set cts_leaf_pull    15.0
 # A buffer that drives only registers spread wider than this is split in two
