@@ -136,30 +136,33 @@ puts "scan: $swapped flops replaced by scan twins"
 # Outline
 # ----------------------------------------------------------------------------
 
-# Die width W and height 1.5 W around a core inset by the margin on every
-# side, with core area = (cells + macros) / starting utilization.
+# The outline was sized at RTL freeze from the frozen netlist's cells and
+# macros at the starting utilization (2:3 die, core inset by the margin) and
+# is fixed since; the locked limits hold its area. A later netlist only
+# reports the utilization that it reaches in it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set need   [expr {$cell_area / $start_util}]
-set margin $core_margin
-set width  [expr {(2.0 * $margin * (1.0 + $aspect) + sqrt(pow(2.0 * $margin * (1.0 + $aspect), 2) \
-    - 4.0 * $aspect * (4.0 * $margin * $margin - $need))) / (2.0 * $aspect)}]
-
-set core_width  [expr {ceil(($width - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil(($aspect * $width - 2.0 * $margin) / $row_snap) * $row_snap}]
+set margin      $core_margin
+set core_width  [expr {$outline_sites * $site_width}]
+set core_height [expr {$outline_rows * $row_snap}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
+set start_fill  [expr {$cell_area / ($core_width * $core_height)}]
+if {$start_fill > $start_util + 0.01} {
+    error [format "cells and macros fill %.1f%% of the fixed core, over the starting %.0f%%" \
+        [expr {100.0 * $start_fill}] [expr {100.0 * $start_util}]]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells and macros %.1f um2" \
-    $die_width $die_height $core_width $core_height $cell_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells and macros %.1f um2, %.2f%% of the core" \
+    $die_width $die_height $core_width $core_height $cell_area [expr {100.0 * $start_fill}]]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -81,6 +81,10 @@ set row_snap         0.27
 set start_util       0.53
 set aspect           1.5
 set core_margin      2.16
+# The outline fixed at RTL freeze (specification, section 7.1.1): a core of
+# 2,850 sites by 863 rows, 153.900 x 233.010 um in a 158.220 x 237.330 um die
+set outline_sites    2850
+set outline_rows     863
 set macro_y_grid     0.048
 set channel_min      14.0
 set update_channel   40.0
