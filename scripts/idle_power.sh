@@ -69,14 +69,9 @@ done
 
 # The build takes about ten minutes, so it is kept while its sources are
 # unchanged. Instances named with a leading underscore are traced only with
-# --trace-underscore. Only the netlist is traced: with the bench traced as
-# well, Verilator 5.046 stops with an internal error ("AstVarRef not under
-# function" in V3Localize, at the bench's clock generator) on the netlists
-# whose clock gates are cloned per cluster, and the dump covers the design
-# alone anyway.
-printf '`verilator_config\ntracing_off -file "tb/*"\ntracing_off -file "tests/*"\n' > "$build/trace.vlt"
+# --trace-underscore.
 simulator=$build/obj/rdt_activity_tb
-sources="$build/trace.vlt $bench_files tests/rdt_activity_tb.sv $netlist $build/cells.v $macros"
+sources="$bench_files tests/rdt_activity_tb.sv $netlist $build/cells.v $macros"
 sha256sum $sources | awk '{ print $1 }' > "$build/sources.sha"
 if [ -x "$simulator" ] && cmp -s "$build/sources.sha" "$build/obj/sources.sha"; then
     echo "gate-level testbench unchanged, kept"
