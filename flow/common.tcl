@@ -396,3 +396,109 @@ proc place_io {} {
     place_pins -hor_layers [dict get $pin_layer west] -ver_layers [dict get $pin_layer north] \
         -min_distance 2 -min_distance_in_tracks
 }
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates cloned per placement cluster
+# ----------------------------------------------------------------------------
+
+# The tree builder starts a subtree at every gate output, so a gate that
+# drives a thousand registers puts three more buffer levels under it than a
+# gate of thirty. Each gate that drives registers only is cloned until every
+# copy drives at most cts_gate_fanout registers that lie together: its
+# registers are halved at the median of their longer span until each group
+# is small enough, and each copy stands at the middle of its group. The
+# tree then reaches every gate as a sink at one depth, and each gate drives
+# one leaf cluster.
+proc split_sinks {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    return [concat [split_sinks [lrange $points 0 [expr {$half - 1}]] $limit] \
+                   [split_sinks [lrange $points $half end] $limit]]
+}
+
+proc place_at_middle {inst points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / [llength $points] - [$box getDX] / 2}]
+    set y [expr {$sum_y / [llength $points] - [$box getDY] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc clone_clock_gates {limit} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set cloned 0
+    set clones 0
+    set gate_count 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set points {}
+        set registers 1
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                continue
+            }
+            set sink [$pin getInst]
+            if {[[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} {
+                set registers 0
+                break
+            }
+            lassign [center_of $sink] x y
+            lappend points [list $x $y $pin]
+        }
+        if {!$registers || ![llength $points]} {
+            continue
+        }
+        incr gate_count
+        set groups [split_sinks $points $limit]
+        place_at_middle $gate [lindex $groups 0]
+        if {[llength $groups] == 1} {
+            continue
+        }
+        incr cloned
+        foreach group [lrange $groups 1 end] {
+            set name clock_gate_clone_[incr clones]
+            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            set clone_net [odb::dbNet_create $block ${name}_gclk]
+            $clone_net setSigType CLOCK
+            foreach term {CLK ENA SE} {
+                [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            foreach point $group {
+                set pin [lindex $point 2]
+                $pin disconnect
+                $pin connect $clone_net
+            }
+            place_at_middle $clone $group
+        }
+    }
+    return [list $cloned $gate_count $clones]
+}

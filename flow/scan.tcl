@@ -8,6 +8,13 @@ read_db $build_dir/3_gpl.odb
 
 set block [ord::get_db_block]
 
+# Gates are cloned before the chains are stitched, so that each chain keeps
+# the registers of one gate copy together: cloned at the clock tree stage,
+# after stitching, they put 1,770 links between two gate outputs where 409
+# had been, and 1,043 hold buffers on them.
+lassign [clone_clock_gates $cts_gate_fanout] cloned gate_count clones
+puts "scan: $cloned of $gate_count register clock gates cloned into $clones more, at most $cts_gate_fanout registers a gate"
+
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
 # ----------------------------------------------------------------------------
@@ -158,7 +165,8 @@ proc split_by_x {units parts} {
 # hookups, each of which hangs on a functional output, are few: on one
 # global placement of the flow at 8812711, the banded serpentine that came
 # before left 163 hookups over 25 um and up to 163 um, this order 92 and up
-# to 153 um, the longest within a clock net, and 24% less wire.
+# to 153 um, the longest within a clock net, and 15% less wire (43,253
+# against 50,758 um).
 proc order_group {units} {
     set nets [dict create]
     foreach unit $units {
