@@ -26,7 +26,10 @@ handled DR-24 to DR-27 by decisions taken while it was written
 (Specification, section 3.4), and DR-28 and DR-29 changed the RTL. DR-30 was
 found by the protocol model and changed the RTL. A row stays open until the
 run that covers it has been made and passes. Later work that changes the
-architecture is reviewed in the same way.
+architecture is reviewed in the same way: the clock structure with one gate
+on each clock path (Specification, section 8.1) was reviewed from the
+requirements and the changed sections and scripts alone, and that review
+gave DR-31 to DR-35.
 
 2. Findings
 ===========
@@ -398,3 +401,63 @@ The findings are given in the table below. Runs set in code type, such as
        other eleven runs pass with the bench of ``283b099``, although their
        checks miss a descriptor pushed in the eviction cycle (Specification,
        section 13.6). The protocol model passes at ``3118ae3``
+   * - DR-31
+     - With both planes quiet, r12's tree stopped at the unit gates of every
+       unit but match and intake, so only 67 tree buffers and 37 gate clock
+       pins ran above the gates. With one gate on each path, 237 tree
+       buffers and 510 closed gates sit above the gates and run every
+       cycle. At about 10 uW a running stage, idle goes from 1.27 mW
+       (11.8%) to about 3 mW, 25 to 29% of full load against 15%.
+     - Serious
+     - Not yet fixed. A unit gate on the trunk above the group gates stops
+       an idle unit's branch again, but two stacked gates with the tree
+       builder's two levels under each measured 353.0 to 370.8 ps of
+       insertion at the tree stage against the 350 ps cap (run r12,
+       section 4).
+     - ``make idle-power`` on the new netlist
+     - Open: an estimate from r12's idle run and the TT Liberty. The check
+       cannot run on a netlist with cloned gates, because Verilator 5.046
+       stops with an internal error while building the traced gate-level
+       bench (run r12, section 6)
+   * - DR-32
+     - Nine of the ten worst setup paths at the tree stage end at a gate
+       enable, eight at clones, the worst at +0.3 ps. The merge AND and the
+       buffer that carries its output to the spread clones take 83 ps, and
+       the gate captures about 90 ps before the launching register, because
+       two buffer levels sit under every gate although none drives more than
+       32 registers.
+     - Minor
+     - Let each gate drive its registers. Removing the buffers under every
+       gate after the tree was built raised skew from 60.4 to 82.8 ps at the
+       tree stage (run r12, section 4), so the levels stay.
+     - Gating-check slack in ``func`` at the tree stage and routed
+     - Open: enable slack is met at the tree stage (+0.3 ps) and at global
+       route in r13
+   * - DR-33
+     - Chains were stitched before the gates were cloned, so the clone
+       medians cut the runs of registers that the order kept together.
+       Links between two gate outputs rose from 409 to 1,770 and carried
+       1,043 of the stage's 2,023 hold buffers.
+     - Minor
+     - Gates are cloned before the chains are stitched (``flow/scan.tcl``).
+     - Hold buffers at the tree stage, scan shift, shift hold at FF
+     - Fixed in the flow: 1,309 hold buffers at the tree stage instead of
+       2,023 (run r12, section 4); not yet through ``make signoff``
+   * - DR-34
+     - Section 8.1 budgeted insertion only. The skew of 60.4 ps is the
+       39.2 ps lead of one window macro plus 21.2 ps from the mean to the
+       latest register, and a lead at the top of the clock check's window
+       (60 ps) with the same spread gives 81 ps.
+     - Minor
+     - A skew budget in section 8.1 divides the 80 ps between the macro
+       lead, the register spread and routing.
+     - ``make clock-check`` routed
+     - Closed in the specification; the skew check itself bounds the sum
+   * - DR-35
+     - Section 8.1 and the message of ``3a9def4`` said that SRAM gates
+       behind unit gates were merged. Every SRAM wrapper takes the ungated
+       clock, so all 125 merged gates are register group gates.
+     - Minor
+     - Section 8.1 corrected.
+     - Floorplan log
+     - Closed

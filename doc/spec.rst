@@ -807,20 +807,21 @@ fakeram7_2048x39 1       3.0            3.0
 
 The ``core_clk`` root is at the middle of the west edge. Every register and
 macro clock pin passes exactly one clock gate. The RTL has one gate per unit
-and a gate in each SRAM wrapper, and synthesis infers a gate for each group
-of registers that share an enable (at least 3 of them). A group gate or an
-SRAM gate behind a unit's gate would put two gates, and the buffers of two
-subtrees, on one clock path. The floorplan stage therefore merges each such
-pair: the lower gate takes the ungated clock, and its enable becomes the AND
+and a gate in each SRAM wrapper on the ungated clock, and synthesis infers a
+gate for each group of registers that share an enable (at least 3 of them).
+A group gate behind its unit's gate would put two gates, and the buffers of
+two subtrees, on one clock path. The floorplan stage therefore merges each
+such pair (125 of them): the lower gate takes the ungated clock, and its enable becomes the AND
 of the unit's enable and its own. Every gate also opens on ``test_mode``, so
 the merged gate opens when (E1 or T) and (E2 or T), which is (E1 and E2) or
 T, exactly when the stacked pair did; an idle unit still stops every one of
-its registers and its macros, while the tree up to the gates runs, which
-the idle power of section 8.3 includes. A unit gate keeps the registers that
+its registers, while the tree up to the gates runs, which the idle power
+of section 8.3 includes. A unit gate keeps the registers that
 have no enable of their own.
 
 A gate that drives more than 32 registers is cloned per placement cluster
-before the tree is built: its registers are halved at the median of their
+on the global placement, before the scan chains are stitched, so that a
+chain keeps the registers of one copy together: its registers are halved at the median of their
 longer span until each group holds at most 32, and each copy stands at the
 middle of its group. One tree from the root then reaches every gate, every
 ungated register and every SRAM gate at one depth, and each gate drives one
@@ -847,8 +848,21 @@ Margin to the 350 ps cap          35 ps     57 ps
 
 The measured column comes from a build of the flow at the commit that
 brought in this structure, at the clock tree stage; it is not a routed
-figure. Skew comes from the depth of the balance chains and the load of
-each leaf: 60 ps at that stage against 80 ps. Port registers sit near their
+figure.
+
+Skew counts the macro clocks, which lead the mean register arrival by
+design (section 8.2), so the 80 ps divide as in the table below. The macro
+lead window that the clock check accepts is 40 +/- 20 ps; a lead at the top
+of that window leaves only 20 ps for the registers above the mean.
+
+================================= ========= =============================
+Part of the skew                  Budget    Measured at the tree stage
+================================= ========= =============================
+Macro lead below the mean         40 ps     25.4 to 39.2 ps
+Latest register above the mean    25 ps     21.2 ps
+Routing and extraction            15 ps     not yet measured
+Total                             80 ps     60.4 ps
+================================= ========= ============================= Port registers sit near their
 pins, and their clock arrives within 30 ps of the mean register arrival.
 
 8.2 Macro clocks and hold

@@ -31,6 +31,7 @@ r08   ``5cab07f``  ``11f03b8``  Sign-off         +9.2     0        +5.3   0     
 r09   ``5cab07f``  ``7f2c468``  Sign-off         -5.4     -5.4     +3.5   0         0     8,244
 r10   ``5cab07f``  ``e0d287f``  Sign-off         +2.1     0        +3.5   0         0     8,244
 r11   ``5cab07f``  ``e0d287f``  Sign-off         +2.9     0        +5.5   0         0     8,243
+r12   ``5cab07f``  ``c64096e``  Global route     +0.1     0        +10.0  0               8,254
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -90,4 +91,11 @@ r11    ``r11_end_to_end.rst``      ``make signoff`` from a clean clone runs
                                    clock tree's placement on, and sign-off
                                    finds 7 pins up to 6.1 ps over the slew
                                    limit at SS
+r12    ``r12_scan_and_tree.rst``   Shorter scan hookups and a 10% slew margin
+                                   at global route (2 nets buffered, none
+                                   left); one gate on every clock path passes
+                                   the clock check at the tree stage (293.5
+                                   ps, 60.4 ps); the tree stage does not
+                                   repeat exactly at 12 threads; r12 stopped
+                                   at detailed route for r13
 ====== =========================== ===========================================
