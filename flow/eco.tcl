@@ -338,12 +338,10 @@ if {!$repaired && ($wns < $target || $slews)} {
             # output is kept in a file for the pin's name.
             set route_log ${prefix}_route_$attempt.log
             if {![catch {
-                tee -file $route_log {
-                    detailed_route \
-                        -output_drc ${prefix}_drc.rpt \
-                        -droute_end_iter $drt_end_iteration \
-                        -verbose 1
-                }
+                tee -file $route_log [list detailed_route \
+                    -output_drc ${prefix}_drc.rpt \
+                    -droute_end_iter $drt_end_iteration \
+                    -verbose 1]
             } message]} {
                 break
             }
