@@ -32,6 +32,7 @@ r09   ``5cab07f``  ``7f2c468``  Sign-off         -5.4     -5.4     +3.5   0     
 r10   ``5cab07f``  ``e0d287f``  Sign-off         +2.1     0        +3.5   0         0     8,244
 r11   ``5cab07f``  ``e0d287f``  Sign-off         +2.9     0        +5.5   0         0     8,243
 r12   ``5cab07f``  ``c64096e``  Global route     +0.1     0        +10.0  0               8,254
+r13   ``5cab07f``  ``3a9def4``  Detailed route   +20.6    0        -1.4   0         0     8,535
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -98,4 +99,10 @@ r12    ``r12_scan_and_tree.rst``   Shorter scan hookups and a 10% slew margin
                                    ps, 60.4 ps); the tree stage does not
                                    repeat exactly at 12 threads; r12 stopped
                                    at detailed route for r13
+r13    ``r13_one_gate.rst``        One gate on each clock path through
+                                   routing: insertion 272.9 ps and skew 55.1
+                                   ps routed, way 1's lead short; the outline
+                                   grew with the merge gates; the ECO's route
+                                   costs a full first pass and the run was
+                                   stopped in it
 ====== =========================== ===========================================
