@@ -811,19 +811,20 @@ and a gate in each SRAM wrapper on the ungated clock, and synthesis infers a
 gate for each group of registers that share an enable (at least 3 of them).
 A group gate behind its unit's gate would put two gates, and the buffers of
 two subtrees, on one clock path. The floorplan stage therefore merges each
-such pair (125 of them): the lower gate takes the ungated clock, and its enable becomes the AND
-of the unit's enable and its own. Every gate also opens on ``test_mode``, so
-the merged gate opens when (E1 or T) and (E2 or T), which is (E1 and E2) or
-T, exactly when the stacked pair did; an idle unit still stops every one of
-its registers, while the tree up to the gates runs, which the idle power
-of section 8.3 includes. A unit gate keeps the registers that
-have no enable of their own.
+such pair (125 of them). The lower gate takes the ungated clock, and its
+enable becomes the AND of the unit's enable and its own. Every gate also
+opens on ``test_mode``, so the merged gate opens when (E1 or T) and (E2 or
+T), which is (E1 and E2) or T, exactly when the stacked pair did. An idle
+unit still stops every one of its registers, but the tree up to the gates
+keeps running, and the idle power of section 8.3 includes it (Design
+Review, DR-31). A unit gate keeps the registers that have no enable of
+their own.
 
 A gate that drives more than 32 registers is cloned per placement cluster
 on the global placement, before the scan chains are stitched, so that a
-chain keeps the registers of one copy together: its registers are halved at the median of their
-longer span until each group holds at most 32, and each copy stands at the
-middle of its group. One tree from the root then reaches every gate, every
+chain keeps the registers of one copy together. Its registers are halved
+at the median of their longer span until each group holds at most 32, and
+each copy stands at the middle of its group. One tree from the root then reaches every gate, every
 ungated register and every SRAM gate at one depth, and each gate drives one
 leaf cluster.
 
@@ -855,15 +856,19 @@ design (section 8.2), so the 80 ps divide as in the table below. The macro
 lead window that the clock check accepts is 40 +/- 20 ps; a lead at the top
 of that window leaves only 20 ps for the registers above the mean.
 
-================================= ========= =============================
-Part of the skew                  Budget    Measured at the tree stage
-================================= ========= =============================
-Macro lead below the mean         40 ps     25.4 to 39.2 ps
-Latest register above the mean    25 ps     21.2 ps
-Routing and extraction            15 ps     not yet measured
-Total                             80 ps     60.4 ps
-================================= ========= ============================= Port registers sit near their
-pins, and their clock arrives within 30 ps of the mean register arrival.
+================================= ========= =============== ===============
+Part of the skew                  Budget    Tree stage      Routed (r13)
+================================= ========= =============== ===============
+Earliest sink below the mean      40 ps     39.2 ps (macro) 39.1 ps (flop)
+Latest register above the mean    25 ps     21.2 ps         16.0 ps
+Routing and extraction            15 ps     none            included
+Total                             80 ps     60.4 ps         55.1 ps
+================================= ========= =============== ===============
+
+The earliest sink is a macro clock at the tree stage and a register once
+routed, where the macro leads span 15.0 to 38.2 ps. The leads are set at
+the tree stage, and routing shortened every one of them (section 8.2). Port registers sit near their pins, and their clock
+arrives within 30 ps of the mean register arrival.
 
 8.2 Macro clocks and hold
 -------------------------

@@ -69,7 +69,8 @@ register arrival of 254 ps (Design Review, DR-32)::
     slack (MET)                                        20.6
 
 The clock check on the routed database with its SPEF passes insertion and
-skew and fails one lead::
+skew and fails one lead (``r13_clock_check.txt``; the worst setup path is in
+``r13_worst_setup.txt``)::
 
     core_clk: 10542 clock pins, 9 of them macros
       insertion delay               272.9 ps (the specification's limit: 350 ps)

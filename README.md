@@ -42,9 +42,14 @@ commit with one gate on each path (`runs/r13_one_gate.rst`). It routed to
 the routed database, so the clock check's insertion and skew pass; way 1's
 macro clock leads by 15.0 ps, under the 20 ps floor of its window, and the
 check fails on that lead. Routed setup is +20.6 ps and hold -1.4 ps at FF
-before the ECO. The ECO buffered 4 slew nets and its route then stopped on
-a fault of its own retry code (fixed in `868c3d5`); `make signoff` was
-started again from the ECO in the same clone; its route had not finished when this was written (section 3 of the record). r13's
+before the ECO. The scan chains are now ordered for short hookups
+(`c64096e`) and the repair after global route keeps a 10% slew margin
+(30 nets buffered in r13), yet 4 nets crossed the slew limit once routed.
+The ECO buffered them, and its route stopped at once on a fault of its own
+retry code (fixed in `868c3d5`). `make signoff` was started again from the
+ECO in the same clone, and its route of 8 buffers ran a first pass over
+the whole design at about 10% of the die every 6 minutes; the run was
+stopped in that pass, so r13 has no final database and no sign-off. r13's
 floorplan also sized its die again from the netlist, which the merge gates
 had grown, so its outline exceeds the locked die area; the flow keeps the
 fixed outline from `8366984`. The flow at the head of `main` adds that fix,
