@@ -103,6 +103,7 @@ r13    ``r13_one_gate.rst``        One gate on each clock path through
                                    routing: insertion 272.9 ps and skew 55.1
                                    ps routed, way 1's lead short; the outline
                                    grew with the merge gates; the ECO's route
-                                   costs a full first pass and the run was
-                                   stopped in it
+                                   of 8 buffers took a 54-minute first pass
+                                   that left 1,767 violations, and the run
+                                   was stopped there
 ====== =========================== ===========================================

@@ -100,14 +100,21 @@ and ``flow/eco.tcl`` of that commit was copied into the run's clone and
 ===========
 
 ``make signoff`` did not reach sign-off in this run. The ECO's second
-start rebuilt the setup pass: the resizer again buffered the 4 slew nets,
-and the detailed route of the change ran its first pass over the whole
-design with no violation found, at about 10% of the die every 6 minutes
-(20% after 12 minutes), which puts a full pass near 100 minutes for 8
-changed buffers. The hold pass (-1.4 ps at FF routed) would follow with a
-route of its own. The run was stopped there, so there is no final database,
-no project checks on it and no ``signoff run``; the last sign-off figures
-remain r11's.
+start rebuilt the setup pass: the resizer again buffered the 4 slew nets
+(8 buffers), and the detailed route of the change ran its first pass over
+the whole design::
+
+    Completing 100% with 1756 violations.
+    [INFO DRT-0199]   Number of violations = 1767.
+    [INFO DRT-0267] cpu time = 10:10:42, elapsed time = 00:54:06, memory = 25406.34 (MB), peak = 28667.46 (MB)
+
+The first pass took 54 minutes and 28.7 GB for 8 buffers, and it left
+1,767 violations where the routed database had none, so the router
+disturbs wires far from the change. DRT-1231 did not occur. The hold pass
+(-1.4 ps at FF routed) would have followed with a route of its own. The run
+was stopped at the start of the route's second pass, so there is no final
+database, no project checks on it and no ``signoff run``; the last sign-off
+figures remain r11's.
 
 4. Floorplan reading
 ====================
@@ -137,8 +144,9 @@ outputs or the update channel need it.
 5. Open
 =======
 
-* The ECO's route takes the time of a first pass over the whole design for
-  a handful of buffers; the retry on DRT-1231 has not been exercised.
+* The ECO's route takes a first pass over the whole design (54 minutes)
+  for 8 buffers and leaves 1,767 violations to repair; the retry on
+  DRT-1231 has not been exercised.
 * Way 1's clock lead, 15.0 ps routed, is under its 20 ps floor; the leads
   should be set about 12 ps longer at the tree stage.
 * Idle power with one gate on each path is estimated at 25 to 29% of full

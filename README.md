@@ -48,14 +48,14 @@ before the ECO. The scan chains are now ordered for short hookups
 The ECO buffered them, and its route stopped at once on a fault of its own
 retry code (fixed in `868c3d5`). `make signoff` was started again from the
 ECO in the same clone, and its route of 8 buffers ran a first pass over
-the whole design at about 10% of the die every 6 minutes; the run was
-stopped in that pass, so r13 has no final database and no sign-off. r13's
+the whole design in 54 minutes that left 1,767 violations; the run was
+stopped there, so r13 has no final database and no sign-off. r13's
 floorplan also sized its die again from the netlist, which the merge gates
 had grown, so its outline exceeds the locked die area; the flow keeps the
 fixed outline from `8366984`. The flow at the head of `main` adds that fix,
 the gate cloning before scan stitching (`6292646`) and the ECO fix, none of
-them through `make signoff`. CI passes in a fresh clone of `903bd43`
-(3 of 3).
+them through `make signoff`. CI passes in a fresh clone of `553e48f`
+(3 of 3); the commits after it change documents and run records only.
 
 The repetition of the clock tree stage at 12 threads from one placed
 database gives the same tree and the same repair but a different final
