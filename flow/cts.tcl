@@ -451,6 +451,68 @@ foreach plan $plans {
     }
 }
 
+# The gate's delay is measured at the nearest tap, and the wire from a
+# farther tap adds to it, so a macro can end later than its target: in r13
+# every lead fell short at this stage (25.1 to 39.2 ps against 40 ps) and
+# routing took way 1's to 15.0 ps. Choosing the tap by its arrival alone
+# left two of nine macros 12 ps short on a trial build, because the earlier
+# tap was farther away. A macro whose lead falls short by more than the
+# tolerance tries the nearest taps that arrive early enough, each measured
+# in place, and keeps the one that reaches the lead with the least excess,
+# or failing that the longest lead.
+proc tap_net_of {tap} {
+    return [[$tap findITerm A] getNet]
+}
+proc lead_of {macro} {
+    return [expr {[mean_register_arrival [get_clocks core_clk]] - [pin_arrival $macro clk]}]
+}
+for {set round 0} {$round < $sram_tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach plan $plans {
+        lassign $plan macro gate tap candidates
+        set lead [lead_of $macro]
+        set short [expr {$sram_clock_lead - $lead}]
+        if {$short <= $sram_clock_tolerance} {
+            continue
+        }
+        set current [tap_net_of $tap]
+        set target [expr {[pin_arrival $tap A] - $short}]
+        set early {}
+        foreach candidate $candidates {
+            lassign $candidate net arrival distance
+            if {$arrival <= $target && $net ne $current} {
+                lappend early $candidate
+            }
+        }
+        set best $current
+        set best_lead $lead
+        foreach candidate [lrange [lsort -real -index 2 $early] 0 [expr {$sram_tap_tries - 1}]] {
+            set net [lindex $candidate 0]
+            connect_clock $tap $net
+            place_at_driver $tap $net
+            estimate_parasitics -placement
+            set tried [lead_of $macro]
+            set reached [expr {$tried >= $sram_clock_lead - $sram_clock_tolerance}]
+            set best_reached [expr {$best_lead >= $sram_clock_lead - $sram_clock_tolerance}]
+            if {($reached && (!$best_reached || $tried < $best_lead)) || (!$reached && !$best_reached && $tried > $best_lead)} {
+                set best $net
+                set best_lead $tried
+            }
+        }
+        connect_clock $tap $best
+        place_at_driver $tap $best
+        if {$best ne $current} {
+            incr moved
+        }
+        puts [format "cts: %s short of its lead by %.1f ps, tap %s, lead %.1f ps" \
+            [string map {\\ {}} [$macro getName]] $short [$best getName] $best_lead]
+    }
+    if {!$moved} {
+        break
+    }
+}
+
 set sram_delays 0
 for {set round 0} {$round < $sram_clock_rounds} {incr round} {
     estimate_parasitics -placement

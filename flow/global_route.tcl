@@ -32,8 +32,13 @@ report_corner_timing $build_dir/5_grt_before_repair_timing.txt
 
 # Extraction of the routed wires raised 7 slews at SS past the Liberty's
 # 320 ps by up to 6.1 ps (2%) in r11, so slew and load are repaired with a
-# margin here.
-set slew_margin_pct 10
+# margin here. At 10% the routed database of r13 still had 9 clock gate
+# enables over the limit, up to 370.9 ps, on 4 nets that repair had not
+# touched: one AND gate driving eight cloned gates over 130 um and a NAND
+# driving one gate 100 um away. At global route such enables read about
+# 270 ps (a build of 6292646), so extraction raised them by up to 37%, and
+# the margin is 30%.
+set slew_margin_pct 30
 set cap_margin_pct  10
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_route -start_incremental
@@ -43,6 +48,9 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestio
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+# Hold buffers take over the wires of the pins that they serve, so slew is
+# repaired once more with the same margin
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestion_timing.rpt

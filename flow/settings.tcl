@@ -205,6 +205,10 @@ set cts_trim_cap     345.0
 set sram_clock_lead      40.0
 set sram_clock_reach     60.0
 set sram_clock_rounds    8
+# A macro short of its lead tries this many of the nearest earlier taps, in
+# at most this many rounds
+set sram_tap_tries       6
+set sram_tap_rounds      3
 set sram_clock_tolerance 5.0
 set sram_delay_buffer    BUFx4_ASAP7_75t_L
 set sram_tap_buffer      BUFx12f_ASAP7_75t_SL

@@ -229,17 +229,25 @@ module rdt_tb;
     copy_core_inputs();
     copy_cfg_inputs();
     fork
-      forever #(core_period / 2.0) ports.core_clk = ~ports.core_clk;
-      begin
-        #(cfg_period * 0.37);
-        forever #(cfg_period / 2.0) ports.cfg_clk = ~ports.cfg_clk;
-      end
       bench.core_loop();
       bench.cfg_monitor();
       bench.epoch_poll();
       bench.watchdog();
       bench.run();
     join_none
+  end
+
+  // The clocks run in processes of their own, started once the periods are
+  // set
+  initial begin
+    wait (bench != null);
+    forever #(core_period / 2.0) ports.core_clk = ~ports.core_clk;
+  end
+
+  initial begin
+    wait (bench != null);
+    #(cfg_period * 0.37);
+    forever #(cfg_period / 2.0) ports.cfg_clk = ~ports.cfg_clk;
   end
 
 endmodule
