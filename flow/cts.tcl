@@ -86,6 +86,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_um \
+    -macro_clustering_size $cts_gate_cluster_size \
     -dont_use_dummy_load \
     -repair_clock_nets
 
@@ -253,6 +254,48 @@ proc clock_input {inst} {
     return "NULL"
 }
 
+# The part of the tree that no gate stops, from the root to the gates and
+# to the ungated registers, runs while the block is idle. On BUFx12f it took
+# 2.3 of the 3.1 mW of idle cell power in a trial build of 3a9def4 at TT,
+# and idle power was 23.7% of full load against 15% (DR-31). Its buffers
+# take the smaller trunk buffer; the trees under the gates and the root
+# buffers at the clock pins keep BUFx12f.
+proc behind_gate {inst} {
+    while 1 {
+        set net [clock_input $inst]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set inst $driver
+    }
+}
+set trunk_swaps 0
+if {$cts_trunk_buffer ne ""} {
+    set trunk_master [[ord::get_db] findMaster $cts_trunk_buffer]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clkbuf_pin_* $name]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] in $cts_buffers && [string match clkbuf_* $name]
+            || [string match delaybuf* $name]} {
+            if {![behind_gate $inst]} {
+                $inst swapMaster $trunk_master
+                incr trunk_swaps
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $trunk_swaps buffers ahead of the gates on $cts_trunk_buffer"
+
 for {set round 0} {$round < $cts_trim_rounds} {incr round} {
     set free_max 0.0
     set chains [dict create]
@@ -360,7 +403,7 @@ foreach entry $sram_gates {
 estimate_parasitics -placement
 set taps {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $cts_buffers} {
+    if {[[$inst getMaster] getName] ni [concat $cts_buffers $cts_trunk_buffer]} {
         continue
     }
     set output [$inst findITerm Y]
@@ -456,46 +499,51 @@ foreach plan $plans {
 # every lead fell short at this stage (25.1 to 39.2 ps against 40 ps) and
 # routing took way 1's to 15.0 ps. Choosing the tap by its arrival alone
 # left two of nine macros 12 ps short on a trial build, because the earlier
-# tap was farther away. A macro whose lead falls short by more than the
-# tolerance tries the nearest taps that arrive early enough, each measured
-# in place, and keeps the one that reaches the lead with the least excess,
-# or failing that the longest lead.
+# tap was farther away. A macro whose lead misses its target by more than
+# the tolerance tries the nearest taps whose arrival is within the window of
+# the one that it needs, each measured in place, and keeps the one that
+# brings the lead nearest the target. Skew counts the macros, so a lead
+# over the target costs skew as much as one under it costs hold: a trial
+# build whose leads reached 51.1 ps had 79.2 ps of skew.
 proc tap_net_of {tap} {
     return [[$tap findITerm A] getNet]
 }
-proc lead_of {macro} {
-    return [expr {[mean_register_arrival [get_clocks core_clk]] - [pin_arrival $macro clk]}]
+# The mean register arrival is taken once a round: moving one tap buffer
+# changes it by a fraction of a picosecond, and taking it costs a pass over
+# all 10,542 clock pins.
+proc lead_of {macro mean} {
+    return [expr {$mean - [pin_arrival $macro clk]}]
 }
-for {set round 0} {$round < $sram_tap_rounds} {incr round} {
+proc refine_leads {plans} {
+    global sram_clock_lead sram_clock_tolerance sram_tap_tries sram_tap_window
     estimate_parasitics -placement
+    set mean [mean_register_arrival [get_clocks core_clk]]
     set moved 0
     foreach plan $plans {
         lassign $plan macro gate tap candidates
-        set lead [lead_of $macro]
-        set short [expr {$sram_clock_lead - $lead}]
-        if {$short <= $sram_clock_tolerance} {
+        set lead [lead_of $macro $mean]
+        set miss [expr {$sram_clock_lead - $lead}]
+        if {abs($miss) <= $sram_clock_tolerance} {
             continue
         }
         set current [tap_net_of $tap]
-        set target [expr {[pin_arrival $tap A] - $short}]
-        set early {}
+        set target [expr {[pin_arrival $tap A] - $miss}]
+        set near {}
         foreach candidate $candidates {
             lassign $candidate net arrival distance
-            if {$arrival <= $target && $net ne $current} {
-                lappend early $candidate
+            if {abs($arrival - $target) <= $sram_tap_window && $net ne $current} {
+                lappend near $candidate
             }
         }
         set best $current
         set best_lead $lead
-        foreach candidate [lrange [lsort -real -index 2 $early] 0 [expr {$sram_tap_tries - 1}]] {
+        foreach candidate [lrange [lsort -real -index 2 $near] 0 [expr {$sram_tap_tries - 1}]] {
             set net [lindex $candidate 0]
             connect_clock $tap $net
             place_at_driver $tap $net
             estimate_parasitics -placement
-            set tried [lead_of $macro]
-            set reached [expr {$tried >= $sram_clock_lead - $sram_clock_tolerance}]
-            set best_reached [expr {$best_lead >= $sram_clock_lead - $sram_clock_tolerance}]
-            if {($reached && (!$best_reached || $tried < $best_lead)) || (!$reached && !$best_reached && $tried > $best_lead)} {
+            set tried [lead_of $macro $mean]
+            if {abs($tried - $sram_clock_lead) < abs($best_lead - $sram_clock_lead)} {
                 set best $net
                 set best_lead $tried
             }
@@ -505,30 +553,48 @@ for {set round 0} {$round < $sram_tap_rounds} {incr round} {
         if {$best ne $current} {
             incr moved
         }
-        puts [format "cts: %s short of its lead by %.1f ps, tap %s, lead %.1f ps" \
-            [string map {\\ {}} [$macro getName]] $short [$best getName] $best_lead]
+        puts [format "cts: %s lead %.1f ps, tap %s, lead %.1f ps" \
+            [string map {\\ {}} [$macro getName]] $lead [$best getName] $best_lead]
     }
-    if {!$moved} {
-        break
+    return $moved
+}
+
+# A macro whose lead is longer than its target by more than half a delay
+# buffer gets one at its gate's clock pin, one a round. A buffer is about
+# 29 ps here (a trial build of this stage), so a smaller excess is left to
+# the choice of tap above: one buffer on an excess of 6 to 13 ps took the
+# lead 25 to 30 ps below its target on that build.
+proc delay_early_leads {plans} {
+    global sram_clock_lead sram_clock_rounds sram_delay_buffer sram_delay_step
+    set added 0
+    for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival [get_clocks core_clk]]
+        set inserted 0
+        foreach plan $plans {
+            lassign $plan macro gate tap candidates
+            set lead [expr {$mean - [pin_arrival $macro clk]}]
+            if {$lead - $sram_clock_lead > $sram_delay_step / 2.0} {
+                lassign [center_of $gate] x y
+                set name sram_clock_delay_[incr ::sram_delays]
+                insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+                incr inserted
+            }
+        }
+        if {!$inserted} {
+            break
+        }
+        incr added $inserted
     }
+    return $added
 }
 
 set sram_delays 0
-for {set round 0} {$round < $sram_clock_rounds} {incr round} {
-    estimate_parasitics -placement
-    set added 0
-    foreach plan $plans {
-        lassign $plan macro gate tap candidates
-        set early [expr {$mean - [pin_arrival $macro clk] - $sram_clock_lead}]
-        if {$early > $sram_clock_tolerance} {
-            lassign [center_of $gate] x y
-            set name sram_clock_delay_[incr ::sram_delays]
-            insert_buffer -buffer_cell $sram_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
-                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-            incr added
-        }
-    }
-    if {!$added} {
+for {set round 0} {$round < $sram_tap_rounds} {incr round} {
+    set moved [refine_leads $plans]
+    set added [delay_early_leads $plans]
+    if {!$moved && !$added} {
         break
     }
 }

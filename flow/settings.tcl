@@ -181,10 +181,19 @@ set scan_sync_stages {
 # picks for every stage, and a path crosses eleven stages.
 set cts_root_buffer  BUFx12f_ASAP7_75t_SL
 set cts_buffers      {BUFx12f_ASAP7_75t_SL}
+# Buffers ahead of the gates, which run while the block is idle
+set cts_trunk_buffer BUFx6f_ASAP7_75t_SL
 set cts_gate_vt      SL
 set cts_wire_layer   M5
 set cts_cluster_size 50
 set cts_cluster_um   70
+# The tree builder takes the clock gates for macro sinks and clusters them
+# four to a buffer by default: 108 of the 226 buffers ahead of the gates
+# drove exactly four gates in a build of 3a9def4, and those buffers ran at
+# idle. Eight to a cluster took the buffers ahead of the gates from 264 to
+# 169 on one placement. At 16 the tree builder stops on an assertion in
+# SinkClustering::findBestMatching, with or without a cluster diameter.
+set cts_gate_cluster_size 8
 # A clock gate that drives more registers is cloned per placement cluster
 set cts_gate_fanout  32
 # A buffer that drives only registers moves to their middle when farther
@@ -205,12 +214,15 @@ set cts_trim_cap     345.0
 set sram_clock_lead      40.0
 set sram_clock_reach     60.0
 set sram_clock_rounds    8
-# A macro short of its lead tries this many of the nearest earlier taps, in
-# at most this many rounds
+# A macro off its lead tries this many of the nearest taps that arrive
+# within the window of the tap that it needs, in at most this many rounds
 set sram_tap_tries       6
+set sram_tap_window      15.0
 set sram_tap_rounds      3
 set sram_clock_tolerance 5.0
 set sram_delay_buffer    BUFx4_ASAP7_75t_L
+# Delay of one such buffer at a macro gate's clock pin (SS, tree stage)
+set sram_delay_step      29.0
 set sram_tap_buffer      BUFx12f_ASAP7_75t_SL
 set sram_gate_size       ICGx5
 
