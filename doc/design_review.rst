@@ -409,16 +409,23 @@ The findings are given in the table below. Runs set in code type, such as
        cycle. At about 10 uW a running stage, idle goes from 1.27 mW
        (11.8%) to about 3 mW, 25 to 29% of full load against 15%.
      - Serious
-     - Not yet fixed. A unit gate on the trunk above the group gates stops
-       an idle unit's branch again, but two stacked gates with the tree
-       builder's two levels under each measured 353.0 to 370.8 ps of
+     - Partly fixed in ``bbed9ca``: the tree ahead of the gates is built
+       for power, with ``BUFx6f`` in place of ``BUFx12f`` and the gates
+       clustered eight to a tree buffer instead of four (Specification,
+       section 8.1). Fewer gate copies lower idle power further but raise
+       insertion and skew. A unit gate on the trunk above the group gates
+       stops an idle unit's branch again, but two stacked gates with the
+       tree builder's two levels under each measured 353.0 to 370.8 ps of
        insertion at the tree stage against the 350 ps cap (run r12,
        section 4).
-     - ``make idle-power`` on the new netlist
-     - Open: an estimate from r12's idle run and the TT Liberty. The check
-       cannot run on a netlist with cloned gates, because Verilator 5.046
-       stops with an internal error while building the traced gate-level
-       bench (run r12, section 6)
+     - ``make idle-power`` on the tree stage netlists
+     - Open: the check runs on netlists with cloned gates since the
+       bench's clocks run in processes of their own (``1504613``). At the
+       tree stage it measured 23.74% with 521 gates on ``BUFx12f``
+       (``6292646``), 20.31% with 310 gates and 16.84% with 216 gates
+       (insertion 311.3 and 315.8 ps, skew 66.5 and 80.5 ps), and 17.79%
+       with ``bbed9ca``'s tree at 326.0 ps and 74.2 ps (run r14's record,
+       section 5), against 15%
    * - DR-32
      - Nine of the ten worst setup paths at the tree stage end at a gate
        enable, eight at clones, the worst at +0.3 ps. The merge AND and the

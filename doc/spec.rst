@@ -824,32 +824,44 @@ A gate that drives more than 32 registers is cloned per placement cluster
 on the global placement, before the scan chains are stitched, so that a
 chain keeps the registers of one copy together. Its registers are halved
 at the median of their longer span until each group holds at most 32, and
-each copy stands at the middle of its group. One tree from the root then reaches every gate, every
-ungated register and every SRAM gate at one depth, and each gate drives one
-leaf cluster.
+each copy stands at the middle of its group. One tree from the root then
+reaches every gate, every ungated register and every SRAM gate at one
+depth, and each gate drives one leaf cluster. The 162 register gates
+become 512 in this way (350 copies), and with the nine SRAM gates the tree
+reaches 521 gates.
+
+The part of the tree ahead of the gates runs while the block is idle, so it
+is built for power. Its buffers are ``BUFx6f`` of the SLVT flavour, where
+the trees under the gates and the root buffers at the clock pins keep
+``BUFx12f``. The tree builder takes the gates for macro sinks and clusters
+them four to a buffer by default; here it clusters them eight to a buffer.
+On r14's placement the larger clusters took the buffers ahead of the gates
+from 264 to 169, and the two together cost 33 ps of insertion at the tree
+stage (326.1 ps against 293.1 ps with ``BUFx12f`` in clusters of four).
+Idle power came to 17.8% of full load, where the tree of ``6292646`` on
+``BUFx12f`` had given 23.7% (section 8.3).
 
 Insertion delay is capped at 350 ps and skew at 80 ps, both counted over all
 register clock pins, macros included. The budget of the tree at the slow
 corner is given in the table below. The delays are those of the SS Liberty
 on the tree of the clock tree stage, with parasitics estimated from
-placement (``BUFx12f`` of the SLVT flavour for every buffer, gates on SLVT);
-a stage of the trunk drives 10 to 25 fF and takes 25 to 30 ps.
+placement (gates on SLVT); a stage of the trunk drives 10 to 25 fF and takes
+about 30 ps on ``BUFx6f``.
 
 ================================= ========= =============================
 Stage                             Budget    Measured at the tree stage
 ================================= ========= =============================
-Port and root buffer at the pin   50 ps     47 ps
-Trunk, four levels                120 ps    112 ps (47 to 159 ps)
-Balance and leaf to the gate      60 ps     57 ps (159 to 216 ps)
-Clock gate                        25 ps     20 ps
-Two levels under the gate         60 ps     37 to 55 ps
-Total to the registers            315 ps    273 ps mean, 293 ps latest
-Margin to the 350 ps cap          35 ps     57 ps
+Port and root buffer at the pin   50 ps     46 ps
+Trunk, four levels on BUFx6f      140 ps    125 to 132 ps (46 to 178 ps)
+Balance and leaf to the gate      60 ps     46 to 77 ps (171 to 248 ps)
+Clock gate                        25 ps     23 to 25 ps
+Two levels under the gate         60 ps     43 to 52 ps
+Total to the registers            335 ps    297 ps mean, 326 ps latest
+Margin to the 350 ps cap          15 ps     24 ps
 ================================= ========= =============================
 
-The measured column comes from a build of the flow at the commit that
-brought in this structure, at the clock tree stage; it is not a routed
-figure.
+The measured column comes from run r14 at the clock tree stage
+(``bbed9ca``); it is not a routed figure.
 
 Skew counts the macro clocks, which lead the mean register arrival by
 design (section 8.2), so the 80 ps divide as in the table below. The macro
@@ -857,18 +869,19 @@ lead window that the clock check accepts is 40 +/- 20 ps; a lead at the top
 of that window leaves only 20 ps for the registers above the mean.
 
 ================================= ========= =============== ===============
-Part of the skew                  Budget    Tree stage      Routed (r13)
+Part of the skew                  Budget    Tree stage r13  Tree stage r14
 ================================= ========= =============== ===============
-Earliest sink below the mean      40 ps     39.2 ps (macro) 39.1 ps (flop)
-Latest register above the mean    25 ps     21.2 ps         16.0 ps
-Routing and extraction            15 ps     none            included
-Total                             80 ps     60.4 ps         55.1 ps
+Earliest sink below the mean      45 ps     39.2 ps (macro) 45.4 ps (macro)
+Latest register above the mean    30 ps     21.2 ps         28.9 ps
+Routing and extraction            5 ps      none            none
+Total                             80 ps     60.4 ps         74.2 ps
 ================================= ========= =============== ===============
 
-The earliest sink is a macro clock at the tree stage and a register once
-routed, where the macro leads span 15.0 to 38.2 ps. The leads are set at
-the tree stage, and routing shortened every one of them (section 8.2). Port registers sit near their pins, and their clock
-arrives within 30 ps of the mean register arrival.
+Routing lowered r13's skew from 60.4 ps at the tree stage to 55.1 ps. Its
+earliest sink was a macro clock at the tree stage and a register once
+routed, and routing shortened every macro lead, to 15.0 to 38.2 ps from
+25.1 to 39.2 ps (section 8.2). Port registers sit near their pins, and
+their clock arrives within 30 ps of the mean register arrival.
 
 8.2 Macro clocks and hold
 -------------------------
@@ -876,6 +889,19 @@ arrives within 30 ps of the mean register arrival.
 Macro clock pins arrive about 40 ps before the mean register arrival. Since
 skew counts the macros, the other registers must then arrive no more than
 40 ps after the mean.
+
+The leads are set at the tree stage. Each SRAM gate stands beside its
+macro's clock pin and hangs on a tree buffer through a tap buffer of its
+own, which stands at that tree buffer. The tap is first the latest tree
+buffer within 60 um that arrives early enough by the gate's delay measured
+at the nearest one. The wire from a farther tap adds to that delay, and in
+r13 every lead fell short (25.1 to 39.2 ps). A macro whose lead then misses
+40 ps by more than 5 ps tries the six nearest tree buffers whose arrival is
+within 15 ps of the one that it needs, each measured in place, and keeps
+the one that brings its lead nearest 40 ps. A lead still longer than 40 ps
+by more than half a delay buffer (about 29 ps) gets a ``BUFx4`` delay
+buffer at its gate's clock pin. In r14 this gave leads of 31.5 to 45.4 ps
+at the tree stage.
 
 Hold at a macro input needs 63 ps at the fast corner, which is the 50 ps hold
 of the typical-only view with a 10% derate, plus 8 ps of hold uncertainty.
@@ -891,6 +917,18 @@ At least 90% of flip-flops must sit behind a clock gate. With both planes
 quiet and only the paced aging scan running, standard-cell power must stay
 within 15% of its value at full load. The idle run and the workload run of the
 testbench give the activity for the two figures.
+
+With one gate on each clock path, an idle unit stops its registers and the
+trees under its gates, but the tree ahead of the gates runs on. On the tree
+stage netlists measured so far (``make idle-power``, TT, parasitics
+estimated from placement; run r14's record, section 5), nearly all idle
+cell power is that tree: 2.35 of 3.07 mW with 521 gates on ``BUFx12f``,
+23.7% of full load. Fewer gate copies lower it (20.3% at 310 gates, 16.8%
+at 216) but raise insertion and skew (311.3 and 315.8 ps, 66.5 and 80.5
+ps), and the power-built tree ahead of the gates of section 8.1 gives
+17.8% at 326.0 ps and 74.2 ps. No structure tried meets both the 15% and
+the tree's limits; the specification's 15% is not met (Design Review,
+DR-31).
 
 9. Cell List
 ============
