@@ -281,8 +281,84 @@ corners.
 The abstract leaves the gaps between the M8 straps and between the M9 supply
 pins free for chip routing. The rest of the block is covered on M1 to M7.
 
-No view has been built from a routed database yet. The view sessions have
+No view has been built from a final database yet. The view sessions have
 been run on a copy of the clock-tree database with estimated parasitics.
 There the LEF read back with every pin on its edge and layer, both models read
 back with their pins and arcs, and each handed-over SDC gave the same slack as
 its mode's own SDC.
+
+``make view-check`` reads the views back at each corner. One session reads
+the final database with its SPEF and the functional SDC, and records the
+slack of every port (setup at the slow corner, hold at the fast corner) and
+the shapes of every pin. A second session places the abstract once in an
+empty top level whose ports carry the block's pin names, reads that corner's
+model and applies the handed-over functional SDC. Its port delays refer to a
+register clock pin inside the block, which the top level cannot see, so each
+delay is moved by that pin's clock arrival in the block. The check fails when
+a pin of the abstract is missing, differs from the database, or leaves the
+edge that it has in the database or that edge's layer (M6 on the west and
+east, M5 on the north and south). It also fails when a port's slack at the
+top differs from the block's by more than 10 ps, or when an input cannot be
+read. ``make view-check-bad`` runs the check on two corrupted copies of the
+slow views, made by the generators in ``tests/cases``, and passes only when
+each copy fails on the pin or arc that was changed.
+
+The tolerance of 10 ps is set by the ports where the model follows the
+block's own path. At the slow corner every output agrees within 7.3 ps, a
+residue of the drivers at the ports and of the model's interpolation at the
+4 fF load. A larger error would approach the 8 ps hold uncertainty.
+
+The check was run on views made from the routed database of r13 with its
+SPEF, and these views fail it. The differences, slack at the top minus slack
+in the block, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Corner
+     - Ports
+     - Difference (ps)
+     - Largest at
+   * - SS, setup
+     - Every output (366)
+     - -7.3 to -3.1
+     - ``scan_out[7]``
+   * - SS, setup
+     - Data inputs, ``scan_in`` (376)
+     - +11.7 to +35.2
+     - ``pln0_hdr_data[14]``
+   * - SS, setup
+     - ``cfg_rst_n``, ``core_rst_n``
+     - +136.3, +229.9
+     - ``core_rst_n``
+   * - FF, hold
+     - Data inputs, ``scan_in`` (376)
+     - +5.6 to +12.7
+     - ``pln1_hdr_data[83]``
+   * - FF, hold
+     - Outputs driven by a register through buffers (326)
+     - +9.1 to +15.3
+     - ``dma_plc_desc[64]``
+   * - FF, hold
+     - Valid, ready and acknowledge outputs, ``reg_rdata`` (40)
+     - +44.2 to +128.6
+     - ``reg_rdata[18]``
+
+Each difference makes the top optimistic, apart from the slow outputs. On
+the paths traced, the setup arcs of the slow model take the capture clock at
+its late arrival, while the block takes it early under the 5% derate. The
+inputs therefore gain about a tenth of the capture latency. The reset inputs
+are bounded by a maximum delay that ignores clock latency, yet their model
+arcs still subtract the capture latency. At the fast corner the
+clock-to-output arcs hold a path longer than the block's shortest, so an
+output with logic after its register shows more hold slack at the top. Chip
+hold timing on the fast model is therefore not safe at these outputs until
+the models are corrected.
+
+``scan_en`` and ``test_mode``, which the functional SDC holds at 0, differ
+by less than 1 ps. ``reg_wdata[31]`` reaches no register in the block
+(``report_checks`` finds no path from it on r13's routed database), so
+neither model has an arc for it. The block session reads -4,153.9 ps of
+setup slack there, which is its input delay and clock latency with no
+required time, and the check fails on the port.

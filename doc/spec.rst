@@ -1219,7 +1219,10 @@ is stated in section 13.4. Each counterexample becomes a testbench case.
 
 ``make model`` runs six checks with ``rumur`` outside CI, on two threads.
 The results at commit ``1e701e7`` are given in the table below. Each ended
-with no error found, and every cover was reached.
+with no error found, and every cover was reached. The model files have not
+changed since, and ``make model`` at ``1a4b0a2`` (rumur 2025.02.02, RTL
+``5cab07f``) gave the same states and rules fired in each run, with no
+error and no cover missed, in 195, 103, 226, 119, 206 and 13 s.
 
 =================== ================================ ========= ============ ======
 Run                 Size                             States    Rules fired  Time
