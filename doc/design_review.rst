@@ -425,7 +425,9 @@ The findings are given in the table below. Runs set in code type, such as
        (``6292646``), 20.31% with 310 gates and 16.84% with 216 gates
        (insertion 311.3 and 315.8 ps, skew 66.5 and 80.5 ps), and 17.79%
        with ``bbed9ca``'s tree at 326.0 ps and 74.2 ps (run r14's record,
-       section 5), against 15%
+       section 5), against 15%. With 64 registers a gate and the arrival
+       balancing of the flow's head, a trial build measured 14.71% at 335.3
+       ps and 74.2 ps; that tree has not been routed
    * - DR-32
      - Nine of the ten worst setup paths at the tree stage end at a gate
        enable, eight at clones, the worst at +0.3 ps. The merge AND and the

@@ -820,15 +820,25 @@ keeps running, and the idle power of section 8.3 includes it (Design
 Review, DR-31). A unit gate keeps the registers that have no enable of
 their own.
 
-A gate that drives more than 32 registers is cloned per placement cluster
+A gate that drives more than 64 registers is cloned per placement cluster
 on the global placement, before the scan chains are stitched, so that a
 chain keeps the registers of one copy together. Its registers are halved
-at the median of their longer span until each group holds at most 32, and
+at the median of their longer span until each group holds at most 64, and
 each copy stands at the middle of its group. One tree from the root then
-reaches every gate, every ungated register and every SRAM gate at one
-depth, and each gate drives one leaf cluster. The 162 register gates
-become 512 in this way (350 copies), and with the nine SRAM gates the tree
-reaches 521 gates.
+reaches every gate, every ungated register and every SRAM gate, and each
+gate drives a subtree of two or three levels. The 162 register gates
+become 301 in this way (139 copies), and with the nine SRAM gates the tree
+reaches 310 gates. At a limit of 32 registers, as in run r14, there were
+521 gates, and the tree ahead of them took more idle power (section 8.3).
+
+The tree builder balances the subtrees as wholes, so registers behind a
+shallow subtree arrive early and those behind a long delay chain late. The
+registers are then held between 35 ps below and 25 ps above their mean
+arrival: a delay buffer ahead of registers that all arrive late is removed
+when they stay inside that window without it, and a gate whose registers
+all arrive early gets a buffer on its output, where the gate stops it at
+idle. In a trial build this took the skew at the tree stage from 90.5 ps to
+74.2 ps with 14 buffers.
 
 The part of the tree ahead of the gates runs while the block is idle, so it
 is built for power. Its buffers are ``BUFx6f`` of the SLVT flavour, where
@@ -861,7 +871,10 @@ Margin to the 350 ps cap          15 ps     24 ps
 ================================= ========= =============================
 
 The measured column comes from run r14 at the clock tree stage
-(``bbed9ca``); it is not a routed figure.
+(``bbed9ca``, 32 registers a gate, no balancing); it is not a routed
+figure. The tree of section 8.1 with 64 registers a gate and the balancing
+measured 335.3 ps of insertion and 74.2 ps of skew at the same stage in a
+trial build on r14's placement.
 
 Skew counts the macro clocks, which lead the mean register arrival by
 design (section 8.2), so the 80 ps divide as in the table below. The macro
@@ -925,10 +938,11 @@ estimated from placement; run r14's record, section 5), nearly all idle
 cell power is that tree: 2.35 of 3.07 mW with 521 gates on ``BUFx12f``,
 23.7% of full load. Fewer gate copies lower it (20.3% at 310 gates, 16.8%
 at 216) but raise insertion and skew (311.3 and 315.8 ps, 66.5 and 80.5
-ps), and the power-built tree ahead of the gates of section 8.1 gives
-17.8% at 326.0 ps and 74.2 ps. No structure tried meets both the 15% and
-the tree's limits; the specification's 15% is not met (Design Review,
-DR-31).
+ps). The power-built tree ahead of the gates of section 8.1 gives 17.8% at
+521 gates (326.0 ps, 74.2 ps, run r14) and 14.7% at 310 gates, where the
+balancing of section 8.1 keeps skew at 74.2 ps with 335.3 ps of insertion.
+That last tree is the only one that meets the 15% and the tree's limits at
+the tree stage, and it has not yet been routed (Design Review, DR-31).
 
 9. Cell List
 ============

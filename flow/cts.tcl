@@ -342,6 +342,107 @@ for {set round 0} {$round < $cts_trim_rounds} {incr round} {
     remove_buffers {*}$removed
     estimate_parasitics -placement
 }
+# ----------------------------------------------------------------------------
+# Register arrivals balanced about their mean
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gate's subtree as a whole, and the trim
+# above judges a delay chain against the latest register without one.
+# Registers are now held inside a window about their mean arrival: a delay
+# buffer ahead of registers that all arrive late is removed when they stay
+# inside the window without it, and a gate whose registers all arrive early
+# gets a buffer on its output, where it is stopped with the gate at idle.
+proc gate_or_chain_above {db_pin} {
+    set chain ""
+    set net [$db_pin getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set inst [driver_of $net]
+        if {$inst eq ""} {
+            break
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [list $inst $chain]
+        }
+        if {$chain eq "" && [string match delaybuf* [$inst getName]]} {
+            set chain [$inst getName]
+        }
+        set net [clock_input $inst]
+    }
+    return [list "" $chain]
+}
+
+proc span_add {var key arrival} {
+    upvar $var spans
+    if {![dict exists $spans $key]} {
+        dict set spans $key [list $arrival $arrival]
+    } else {
+        lassign [dict get $spans $key] early late
+        dict set spans $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    }
+}
+
+set balance_buffers 0
+for {set round 0} {$round < $cts_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    set total 0.0
+    foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[[$db_pin getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals [list $db_pin $arrival]
+        set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set low  [expr {$mean - $cts_balance_early}]
+    set high [expr {$mean + $cts_balance_late}]
+    set gates [dict create]
+    set chains [dict create]
+    set gate_insts [dict create]
+    foreach entry $arrivals {
+        lassign $entry db_pin arrival
+        lassign [gate_or_chain_above $db_pin] gate chain
+        if {$gate ne ""} {
+            span_add gates [$gate getName] $arrival
+            dict set gate_insts [$gate getName] $gate
+        }
+        if {$chain ne ""} {
+            span_add chains $chain $arrival
+        }
+    }
+    set removed {}
+    dict for {name span} $chains {
+        lassign $span early late
+        set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        if {$late > $high && $early - $step >= $low} {
+            lappend removed $name
+        }
+    }
+    set raised 0
+    dict for {name span} $gates {
+        lassign $span early late
+        if {$early < $low && $late + $cts_balance_step <= $high} {
+            set gate [dict get $gate_insts $name]
+            set gclk [[$gate findITerm GCLK] getNet]
+            lassign [center_of $gate] x y
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -net [$gclk getName] \
+                -location [list [microns $x] [microns $y]] -buffer_name clkbuf_balance_[incr balance_buffers]
+            incr raised
+        }
+    }
+    puts [format "cts: balance round %d, mean %.1f ps, window %.1f to %.1f ps, %d chain buffers removed, %d gates delayed" \
+        $round $mean $low $high [llength $removed] $raised]
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    if {![llength $removed] && !$raised} {
+        break
+    }
+}
+estimate_parasitics -placement
+
 write_db $build_dir/4_cts_tree.odb
 
 # ----------------------------------------------------------------------------

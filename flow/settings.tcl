@@ -194,8 +194,11 @@ set cts_cluster_um   70
 # 169 on one placement. At 16 the tree builder stops on an assertion in
 # SinkClustering::findBestMatching, with or without a cluster diameter.
 set cts_gate_cluster_size 8
-# A clock gate that drives more registers is cloned per placement cluster
-set cts_gate_fanout  32
+# A clock gate that drives more registers is cloned per placement cluster.
+# Every copy adds to the tree ahead of the gates, which runs at idle: at 32
+# registers a gate (521 gates) idle power measured 17.79% of full load at
+# the tree stage, at 64 (310 gates) 14.73%.
+set cts_gate_fanout  64
 # A buffer that drives only registers moves to their middle when farther
 set cts_leaf_pull    15.0
 # A buffer that drives only registers spread wider than this is split in two
@@ -209,6 +212,12 @@ set cts_trim_rounds  8
 set cts_trim_slack   5.0
 set cts_trim_window  60.0
 set cts_trim_cap     345.0
+# Register arrivals are held from this far below their mean to this far
+# above it, and a buffer on a gate's output is taken as this long
+set cts_balance_early  35.0
+set cts_balance_late   25.0
+set cts_balance_step   20.0
+set cts_balance_rounds 4
 
 # SRAM clock pins lead the mean register arrival
 set sram_clock_lead      40.0

@@ -161,12 +161,13 @@ Tree                                  Gates Insertion / skew Idle (mW) Work (mW)
 ``BUFx12f``, fours, 128 a gate        216   315.8 / 80.5 ps  1.943     11.536    16.84%
 ``BUFx6f`` ahead, eights, 32 a gate   521   326.0 / 74.2 ps  2.117     11.900    17.79%
 ``BUFx6f`` ahead, eights, 64 a gate   310   335.5 / 90.5 ps  1.643     11.149    14.73%
+As above, arrivals balanced           310   335.3 / 74.2 ps  1.644     11.176    14.71%
 ===================================== ===== ================ ========= ========= ======
 
 "Fours" and "eights" are the gates to a tree buffer ahead of the gates;
 "32 a gate" is the cloning limit. The fourth row is ``bbed9ca``, the tree
-of r14; the fifth is ``bbed9ca`` with ``cts_gate_fanout`` 64, built at 3
-threads.
+of r14; the fifth is ``bbed9ca`` with ``cts_gate_fanout`` 64, and the last
+adds the arrival balancing described below, both built at 3 threads.
 
 In the first build the 226 buffers ahead of the gates took 2.35 of the
 3.07 mW at idle, and the 9 running buffers under open gates 0.06 mW. Of
@@ -201,9 +202,24 @@ chain feeds. At 16 gates to a cluster the tree builder
 stopped on an assertion (``SinkClustering::findBestMatching``), with or
 without a cluster diameter.
 
-No structure tried meets both idle power and the clock limits at the tree
-stage: the trees that meet the insertion and skew caps measure 17.79% and
-more, and the one under 15% has 90.5 ps of skew.
+The tree builder balances each gate's subtree as a whole, and the trim of
+delay chains judges a chain only against the latest register that no chain
+feeds. A balancing step was therefore added after the trim: registers are
+held between 35 ps below and 25 ps above their mean arrival, a delay buffer
+ahead of registers that all arrive late is removed when they stay inside
+that window without it, and a gate whose registers all arrive early gets a
+``BUFx12f`` on its output, where the gate stops it at idle::
+
+    cts: balance round 0, mean 301.7 ps, window 266.7 to 326.7 ps, 0 chain buffers removed, 12 gates delayed
+    cts: balance round 1, mean 302.5 ps, window 267.5 to 327.5 ps, 0 chain buffers removed, 2 gates delayed
+    cts: balance round 2, mean 302.6 ps, window 267.6 to 327.6 ps, 0 chain buffers removed, 0 gates delayed
+
+With 14 gates delayed, skew fell from 90.5 ps to 74.2 ps, the macro leads
+came to 35.1 to 42.4 ps, setup and hold at the tree stage were +0.3 and
++9.7 ps, and hold repair took 391 buffers (1,250 in r14). Idle power stayed
+at 14.71%. This tree is the only one tried that meets idle power and the
+clock limits at the tree stage, with 14.7 ps of insertion margin there. It
+is the flow's head after r14 and has not been routed.
 
 6. Repeatability of the clock tree stage
 ========================================
