@@ -21,67 +21,68 @@ The design is **not signed off**. The RTL is frozen at commit `5cab07f`
 237.330 um. Every stage of `make signoff` runs at one pinned thread count
 (12), and `make signoff` refuses another.
 
-The clock now passes exactly one gate on each path: the floorplan merges
-each group gate that sat behind its unit's gate into one gate with the AND
-of both enables, and every gate that drives more than 32 registers is
-cloned per placement cluster (specification, section 8.1). At the tree
-stage this gives core_clk insertion 293.5 ps and skew 60.4 ps against the
-350 ps and 80 ps limits, where the two-level structure gave 404.7 and
-104.5 ps (`runs/r12_scan_and_tree.rst`). Its cost is idle power. With one
-gate on each path the tree up to about 520 gates runs while a unit is idle,
-and a review of the structure estimates idle power at 25 to 29% of full
-load against 15% (design review, DR-31). The project's idle-power check
-cannot measure it: Verilator 5.046 stops with an internal error while
-building the traced gate-level bench on any netlist with cloned gates, so
-the check fails there. Two stacked gates, cloned and balanced, stay over the
-insertion cap at the tree stage (353.0 ps and 370.8 ps).
+Every register and macro clock passes exactly one clock gate (specification,
+section 8.1). The part of the tree ahead of the gates runs while the block
+is idle, so from `bbed9ca` it is built on `BUFx6f` with the gates clustered
+eight to a tree buffer, and each SRAM clock is hung on the tap that brings
+its lead nearest 40 ps, tried in place. The idle-power check builds again on
+netlists with cloned gates since the bench's clocks run in processes of
+their own (`1504613`), so idle power is now measured, not estimated.
 
-Run r13 is `make signoff` from a clean clone of `3a9def4`, the first
-commit with one gate on each path (`runs/r13_one_gate.rst`). It routed to
-0 markers in 5 passes with core_clk insertion 272.9 ps and skew 55.1 ps on
-the routed database, so the clock check's insertion and skew pass; way 1's
-macro clock leads by 15.0 ps, under the 20 ps floor of its window, and the
-check fails on that lead. Routed setup is +20.6 ps and hold -1.4 ps at FF
-before the ECO. The scan chains are now ordered for short hookups
-(`c64096e`) and the repair after global route keeps a 10% slew margin
-(30 nets buffered in r13), yet 4 nets crossed the slew limit once routed.
-The ECO buffered them, and its route stopped at once on a fault of its own
-retry code (fixed in `868c3d5`). `make signoff` was started again from the
-ECO in the same clone, and its route of 8 buffers ran a first pass over
-the whole design in 54 minutes that left 1,767 violations; the run was
-stopped there, so r13 has no final database and no sign-off. r13's
-floorplan also sized its die again from the netlist, which the merge gates
-had grown, so its outline exceeds the locked die area; the flow keeps the
-fixed outline from `8366984`. The flow at the head of `main` adds that fix,
-the gate cloning before scan stitching (`6292646`) and the ECO fix, none of
-them through `make signoff`. CI passes in a fresh clone of `553e48f`
-(3 of 3); the commits after it change documents and run records only.
+Run r14 is `make signoff` in a fresh clone, moved to `bbed9ca` before its
+first clock tree stage ended, so that every stage ran at `bbed9ca`
+(`runs/r14_power_tree.rst`). Its clock tree stage gave core_clk insertion
+326.0 ps and skew 74.2 ps with macro leads of 31.5 to 45.4 ps, and global
+route gave 334.8 ps and 77.2 ps (estimated parasitics), no overflow, setup
+-0.0 ps and hold +9.6 ps. The 30% slew margin buffered 25 nets and left
+none. At the time of this commit r14 is in detailed route, so it has no
+routed figures, checks or sign-off yet; the last sign-off summary is r11's
+(`runs/r11_signoff_summary.txt`).
 
-The repetition of the clock tree stage at 12 threads from one placed
-database gives the same tree and the same repair but a different final
-legalization (17,482 or 17,480 instances mirrored), so the flow does not
-repeat exactly; this is OpenROAD's and stands in `signoff/pending`. The
-figures below come from the runs that they name.
+Idle power is the open conflict of this structure. On r14's tree stage it
+measures 17.79% of full-load cell power against 15% (`make idle-power`,
+TT, parasitics estimated from placement). The head of `main` (`f0c0898`)
+clones gates to 64 registers instead of 32 (310 gates instead of 521) and
+balances the register arrivals about their mean; a trial build on r14's
+placement measured 14.71% with 335.3 ps of insertion and 74.2 ps of skew
+at the tree stage, and 343.9 ps and 80.7 ps at global route. That tree has
+not been detail-routed or signed off.
+
+The hand-off views have a readback check (`make view-check`). On views
+made from r13's routed database it fails: the Liberty models are
+optimistic against the block's own timing, up to 35 ps of setup at the
+inputs and 230 ps at the reset inputs at SS, and up to 129 ps of hold at
+outputs with logic after their register at FF (integration notes,
+section 7). The models are not fit for chip timing until `flow/views.tcl`
+is corrected.
+
+The clock tree stage now repeats exactly: two runs at 12 threads and one at
+6 threads from r14's placed database wrote byte-identical databases.
+CI passes in fresh clones of `bbed9ca` and `f0c0898` (3 of 3 each). `make
+model` on the frozen RTL repeats the recorded model results (specification,
+section 13.4).
+
+The figures below come from the runs that they name.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +20.6 ps routed, before the ECO (a gate enable from `sch_rd_valid`); r11 sign-off +2.9 ps | r13 routed, flow timing | met, not signed off |
 | Hold at FF | 8 ps uncertainty | -1.4 ps routed, before the ECO's hold pass; r11 sign-off +5.5 ps | r13 routed, flow timing | open |
-| Clock insertion, skew | 350 ps, 80 ps | 272.9 ps, 55.1 ps routed at SS with the macros counted (r11: 391.1, 107.5 ps) | r13, `make clock-check` on the routed database | met |
-| Macro clock lead | 40 +/- 20 ps | 15.0 to 38.2 ps; way 1 at 15.0 ps, way 0 at 20.4 ps | r13, `make clock-check` | missed on one macro |
+| Clock insertion, skew | 350 ps, 80 ps | 272.9 ps, 55.1 ps routed at SS with the macros counted (r11: 391.1, 107.5 ps); r14 326.0 ps, 74.2 ps at the tree stage | r13, `make clock-check` on the routed database; r14 tree stage | met in r13 |
+| Macro clock lead | 40 +/- 20 ps | r13 routed 15.0 to 38.2 ps (way 1 at 15.0 ps); r14 31.5 to 45.4 ps at the tree stage, 33.7 to 45.6 ps at global route | r13, `make clock-check`; r14 flow reports | missed in r13, r14 not yet routed |
 | Clock slew at TT | 60 ps | 34.8 ps | r11, `signoff` | met in r11 |
-| Data slew at SS (Liberty) | 320 ps | 4 nets over after routing, buffered by the ECO (r11: 7 pins over by up to 6.1 ps) | r13 ECO | open |
+| Data slew at SS (Liberty) | 320 ps | r13: 4 nets (9 gate enables, up to 370.9 ps) over after routing at a 10% margin; r14: 25 nets buffered at a 30% margin, none left at global route | r13 ECO; r14 global route | open until routed |
 | cfg_clk, scan shift | 10 ns | cfg_clk insertion 160.3 ps, skew 12.0 ps routed | r13 | met |
 | Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass, port skew 43.6 ps | r11, `signoff` | met in r11 |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `5cab07f` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `5cab07f` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` at `5cab07f` | met |
 | Flops behind clock gates | 90% | 99.21% | `make gating-share`, r11 routed | met in r11 |
-| Idle standard-cell power | 15% of full load | not measurable on the one-gate netlist (Verilator internal error); estimated at 25 to 29% (DR-31); r11 measured 11.67% with two levels | r12, r13 | open |
+| Idle standard-cell power | 15% of full load | 17.79% on r14's tree stage; 14.71% with the head's tree (64 registers a gate, arrivals balanced), trial at the tree stage; r11 measured 11.67% with two gate levels | `make idle-power`, r14 tree stage and trial | missed in r14 |
 | SLVT share | 32% of instances | 7.01% | cell audit of the routed database, r11 | met in r11 |
 | Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r11 | met in r11 |
 | Static IR drop | 3% per rail | 1.80% (VDD), 1.70% (VSS) | `signoff` ir, r11 | met in r11 |
-| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | r13's floorplan sized a larger die, 158.274 x 237.600 um; the flow from `8366984` keeps the fixed outline at 53.02% | r13; floorplan of `8366984` | missed in r13, fixed in the flow |
+| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um, 53.02% at the floorplan (r13 had grown to 158.274 x 237.600 um) | r14 floorplan | met in r14's flow, not yet signed off |
 | Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 53,475 logic instances routed (clones, merge gates and hold buffers added) | r13 | 2.2% over the planned size |
 | Routing, DRC | no marker | 0 router markers after 5 passes | r13 | met, `signoff` not run |
 | Four-state reset, control outputs | no unknown | none | `make reset-sim`, r11 | met in r11 |
@@ -91,7 +92,8 @@ figures below come from the runs that they name.
 The open items are listed in `signoff/pending`. The run records say what
 was run on which database. The last sign-off summary is r11's
 (`runs/r11_signoff_summary.txt`, with `runs/r11_checks.txt` and the
-recorded figures in `runs/signoff.csv`); r13 has not reached sign-off.
+recorded figures in `runs/signoff.csv`); r13 and r14 have not reached
+sign-off.
 
 ## Layout of the repository
 
@@ -122,5 +124,6 @@ project's sign-off. `build/` holds every result.
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | Flow stages; each saves a database and reruns only when its inputs' content changes |
 | `make checks` | The project's own checks: four-state reset simulation, gated-flop share, idle power, clock skew and insertion, scan shift through every chain |
 | `make views` | Hand-off views from the final database: abstract LEF, Liberty timing model of each corner, SPEF, SDC of each mode, scan and final netlists, GDS |
+| `make view-check`, `view-check-bad` | The views read back into an empty top and compared with the block's own port slacks and pin places; the second runs the check on two corrupted copies, which must fail |
 | `make signoff` | Every stage to GDS at THREADS=12, the project's checks on the routed netlist, the views, then `signoff run` |
 | `make model` | The Murphi models of the protocol and the response pipeline, six runs (needs the Debian package `rumur`; not run in CI) |
