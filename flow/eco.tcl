@@ -141,8 +141,12 @@ proc vt_swap_repair {target hold_floor {rounds 5} {paths 50}} {
         if {$wns >= $target} {
             break
         }
+        # The cells are taken from the paths before any swap, since a swap
+        # updates the timing and frees the path objects: reading the next
+        # path after a swap stopped the session on signal 11 (r14).
         set tried [dict create]
         set gained 0
+        set cells {}
         foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack \
                               -group_path_count $paths -endpoint_path_count 1 -slack_max $target] {
             foreach pin [[$path_end path] pins] {
@@ -151,31 +155,36 @@ proc vt_swap_repair {target hold_floor {rounds 5} {paths 50}} {
                     continue
                 }
                 set inst [$db_pin getInst]
-                set name [$inst getName]
-                if {[dict exists $tried $name] || [[$inst getMaster] isBlock]} {
-                    continue
+                if {![dict exists $tried [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                    dict set tried [$inst getName] 1
+                    lappend cells $inst
                 }
-                dict set tried $name 1
-                set original [$inst getMaster]
-                foreach candidate [faster_flavours $original] {
-                    set tns  [sta::total_negative_slack -max -corner slow]
-                    set wns  [sta::worst_slack -max -corner slow]
-                    set kept [$inst getMaster]
-                    $inst swapMaster $candidate
-                    set new_tns  [sta::total_negative_slack -max -corner slow]
-                    set new_wns  [sta::worst_slack -max -corner slow]
-                    set new_hold [sta::worst_slack -min -corner fast]
-                    if {$new_tns > $tns + 0.01 && $new_wns >= $wns && $new_hold >= $hold_floor} {
-                        puts [format "eco: %s %s to %s, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
-                            $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
-                        incr gained
-                    } else {
-                        $inst swapMaster $kept
-                    }
+            }
+        }
+        foreach inst $cells {
+            if {[sta::worst_slack -max -corner slow] >= $target} {
+                break
+            }
+            set name [$inst getName]
+            set original [$inst getMaster]
+            foreach candidate [faster_flavours $original] {
+                set tns  [sta::total_negative_slack -max -corner slow]
+                set wns  [sta::worst_slack -max -corner slow]
+                set kept [$inst getMaster]
+                $inst swapMaster $candidate
+                set new_tns  [sta::total_negative_slack -max -corner slow]
+                set new_wns  [sta::worst_slack -max -corner slow]
+                set new_hold [sta::worst_slack -min -corner fast]
+                if {$new_tns > $tns + 0.01 && $new_wns >= $wns && $new_hold >= $hold_floor} {
+                    puts [format "eco: %s %s to %s, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+                        $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
+                    incr gained
+                } else {
+                    $inst swapMaster $kept
                 }
-                if {[$inst getMaster] ne $original} {
-                    dict set swapped $name 1
-                }
+            }
+            if {[$inst getMaster] ne $original} {
+                dict set swapped $name 1
             }
         }
         puts [format "eco: swap round %d, %d swaps kept, setup WNS %.1f ps" \
