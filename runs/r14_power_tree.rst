@@ -16,7 +16,9 @@ in its first clock tree stage, because the trials of section 5 changed
 that stage. The clone was then moved to ``bbed9ca`` and ``make signoff``
 started again in it. ``bbed9ca`` changes ``flow/settings.tcl``, which every
 stage reads, so make ran every stage again from synthesis at ``bbed9ca``;
-no result of the first start is used.
+no result of the first start is used. The ECO then stopped on a fault of
+its own, and the ECO and every later step ran at ``c0cd65f``, which is
+``bbed9ca`` with that fix alone (section 6).
 
 Against r13 (``3a9def4``) the run adds:
 
@@ -42,6 +44,8 @@ Scan                         6
 Detailed placement           55
 Clock tree                   1,243
 Global route                 498
+Detailed route               12,528
+ECO, setup and hold passes   284
 ============================ ========
 
 2. Results by stage
@@ -221,7 +225,58 @@ at 14.71%. This tree is the only one tried that meets idle power and the
 clock limits at the tree stage, with 14.7 ps of insertion margin there. It
 is the flow's head after r14 and has not been routed.
 
-6. Repeatability of the clock tree stage
+6. Detailed route and ECO
+=========================
+
+Detailed route reached 0 markers in seven passes (14,238, 1,599, 953, 30,
+2, 2, 0) in 3 h 21 min at 27.4 GB peak. On the routed database with its
+SPEF the clock and timing came out as given in the table below.
+
+=================================== ================ ================
+Routed figure                       r13              r14
+=================================== ================ ================
+core_clk insertion / skew           272.9 / 55.1 ps  303.0 / 74.2 ps
+Macro leads                         14.9 to 38.2 ps  26.8 to 45.6 ps
+cfg_clk insertion / skew            160.3 / 12.0 ps  165.2 / 18.5 ps
+Setup / hold (flow timing)          +20.6 / -1.4 ps  -13.4 / +4.5 ps
+=================================== ================ ================
+
+Routing kept the skew at the tree stage's 74.2 ps, where r13's fell by 5.3
+ps, and every lead stayed inside 40 +/- 20 ps. The worst setup path ends
+at a gate enable, through ``gate_merge_123`` into ``_80637_/ENA``, whose
+clock arrives at 163.0 ps against 293.1 ps at the launching register (Design
+Review, DR-32)::
+
+    u_regs.live[157]_reg/QN (SDFHx1_ASAP7_75t_L)     79.4   372.5
+    _45665_/Y (AO31x2_ASAP7_75t_L)                   35.1  1075.6
+    _45726_/Y (AO31x2_ASAP7_75t_R)                   34.6  1140.8
+    gate_merge_123/Y (AND2x6_ASAP7_75t_SL)           33.6  1322.4
+    _80637_/ENA (ICGx2_ASAP7_75t_SL)                  3.1  1361.2
+
+The ECO's setup pass found no slew or load violation, so the 30% margin at
+global route left nothing for it to route. Three threshold swaps on two
+cells of that path took setup from -13.4 ps to +5.9 ps with every wire
+kept::
+
+    eco: _45726_ AO31x2_ASAP7_75t_R to AO31x2_ASAP7_75t_L, setup WNS -13.4 to -5.1 ps, TNS -38.3 to -9.0 ps
+    eco: _45726_ AO31x2_ASAP7_75t_L to AO31x2_ASAP7_75t_SL, setup WNS -5.1 to -0.3 ps, TNS -9.0 to -0.3 ps
+    eco: _45665_ AO31x2_ASAP7_75t_L to AO31x2_ASAP7_75t_SL, setup WNS -0.3 to 5.9 ps, TNS -0.3 to 0.0 ps
+
+The first start of the ECO (``bbed9ca``) then stopped on signal 11: after
+the third swap it read a path object that the swap's timing update had
+freed. ``fc0bd33`` reads the cells from the paths before any swap and stops
+once setup meets its target. That commit sits on top of the flow's head,
+whose new settings would have rebuilt every stage, so the run took the fix
+alone as ``c0cd65f`` (branch ``r14-eco``: ``bbed9ca`` and the ECO change).
+A checkout of ``fc0bd33`` had already started synthesis again in the
+clone; it was stopped before it wrote its netlist, and the synthesis stamp
+was put back to ``bbed9ca``'s content and time, so make reran the ECO and
+what follows only. The synthesis log of the run was overwritten by the
+stopped start. The second start of the setup pass made the same three swaps
+in 177 s, and the hold pass, with the fast corner alone, read +4.5 ps and
+had nothing to repair (107 s).
+
+7. Repeatability of the clock tree stage
 ========================================
 
 The r12 record (section 5) found two clock tree stages at 12 threads from
