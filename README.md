@@ -9,9 +9,9 @@ engine, and completions and retransmit requests go back to the scheduler. The
 block is flat, with nine SRAM macros, and is implemented on ASAP7 with a
 restricted cell list at 800 MHz.
 
-<img src="runs/r13_routed_small.png" alt="Routed design, run r13" width="300">
+<img src="runs/r14_routed_small.png" alt="Routed design, run r14" width="300">
 
-The picture is the routed design of run r13: ways on the west edge, the two window pairs as columns with
+The picture is the routed design of run r14: ways on the west edge, the two window pairs as columns with
 the update logic between them, the context table in the north-east corner.
 
 ## State
@@ -27,26 +27,28 @@ is idle, so from `bbed9ca` it is built on `BUFx6f` with the gates clustered
 eight to a tree buffer, and each SRAM clock is hung on the tap that brings
 its lead nearest 40 ps, tried in place. The idle-power check builds again on
 netlists with cloned gates since the bench's clocks run in processes of
-their own (`1504613`), so idle power is now measured, not estimated.
+their own (`1504613`).
 
-Run r14 is `make signoff` in a fresh clone, moved to `bbed9ca` before its
-first clock tree stage ended, so that every stage ran at `bbed9ca`
-(`runs/r14_power_tree.rst`). Its clock tree stage gave core_clk insertion
-326.0 ps and skew 74.2 ps with macro leads of 31.5 to 45.4 ps, and global
-route gave 334.8 ps and 77.2 ps (estimated parasitics), no overflow, setup
--0.0 ps and hold +9.6 ps. The 30% slew margin buffered 25 nets and left
-none. At the time of this commit r14 is in detailed route, so it has no
-routed figures, checks or sign-off yet; the last sign-off summary is r11's
-(`runs/r11_signoff_summary.txt`).
+Run r14 is `make signoff` in a fresh clone (`runs/r14_power_tree.rst`).
+Every stage up to detailed route ran at `bbed9ca`; the ECO stopped on a
+fault of its own there, and the ECO and every later step ran at `c0cd65f`,
+which is `bbed9ca` with the ECO fix alone (branch `r14-eco`). It routed to
+0 markers in seven passes. On the routed database the clock check passes:
+core_clk insertion 303.0 ps and skew 74.2 ps against 350 and 80 ps, every
+macro lead between 26.9 and 45.6 ps, inside 40 +/- 20 ps. The 30% slew
+margin at global route left no slew violation after routing, so the ECO
+closed setup with three threshold swaps (-13.4 to +5.9 ps) and routed
+nothing; hold is +4.5 ps at FF. Reset simulation, gated-flop share and the
+clock check pass; idle power fails.
 
-Idle power is the open conflict of this structure. On r14's tree stage it
-measures 17.79% of full-load cell power against 15% (`make idle-power`,
-TT, parasitics estimated from placement). The head of `main` (`f0c0898`)
-clones gates to 64 registers instead of 32 (310 gates instead of 521) and
-balances the register arrivals about their mean; a trial build on r14's
-placement measured 14.71% with 335.3 ps of insertion and 74.2 ps of skew
-at the tree stage, and 343.9 ps and 80.7 ps at global route. That tree has
-not been detail-routed or signed off.
+Idle power is the open conflict of this structure. On r14's routed
+netlist it measures 17.55% of full-load cell power against 15% (`make
+idle-power`, TT, with the SPEF). The head of `main` clones gates to 64
+registers instead of 32 (310 gates instead of 521) and balances the
+register arrivals about their mean; a trial build on r14's placement
+measured 14.71% with 335.3 ps of insertion and 74.2 ps of skew at the tree
+stage, and 343.9 ps and 80.7 ps at global route. That tree has not been
+detail-routed or signed off.
 
 The hand-off views have a readback check (`make view-check`). On views
 made from r13's routed database it fails: the Liberty models are
@@ -66,26 +68,26 @@ The figures below come from the runs that they name.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +20.6 ps routed, before the ECO (a gate enable from `sch_rd_valid`); r11 sign-off +2.9 ps | r13 routed, flow timing | met, not signed off |
-| Hold at FF | 8 ps uncertainty | -1.4 ps routed, before the ECO's hold pass; r11 sign-off +5.5 ps | r13 routed, flow timing | open |
-| Clock insertion, skew | 350 ps, 80 ps | 272.9 ps, 55.1 ps routed at SS with the macros counted (r11: 391.1, 107.5 ps); r14 326.0 ps, 74.2 ps at the tree stage | r13, `make clock-check` on the routed database; r14 tree stage | met in r13 |
-| Macro clock lead | 40 +/- 20 ps | r13 routed 15.0 to 38.2 ps (way 1 at 15.0 ps); r14 31.5 to 45.4 ps at the tree stage, 33.7 to 45.6 ps at global route | r13, `make clock-check`; r14 flow reports | missed in r13, r14 not yet routed |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.9 ps after the ECO's threshold swaps (-13.4 ps routed, at a gate enable); r11 sign-off +2.9 ps | r14 final database, flow timing | met, not signed off |
+| Hold at FF | 8 ps uncertainty | +4.5 ps (fast corner alone, as sign-off reads it); r11 sign-off +5.5 ps | r14 final database, flow timing | met, not signed off |
+| Clock insertion, skew | 350 ps, 80 ps | 303.0 ps, 74.2 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r14, `make clock-check` on the routed database | met |
+| Macro clock lead | 40 +/- 20 ps | 26.9 ps (way 1) to 45.6 ps (way 0); r13 had 15.0 ps | r14, `make clock-check` | met |
 | Clock slew at TT | 60 ps | 34.8 ps | r11, `signoff` | met in r11 |
-| Data slew at SS (Liberty) | 320 ps | r13: 4 nets (9 gate enables, up to 370.9 ps) over after routing at a 10% margin; r14: 25 nets buffered at a 30% margin, none left at global route | r13 ECO; r14 global route | open until routed |
-| cfg_clk, scan shift | 10 ns | cfg_clk insertion 160.3 ps, skew 12.0 ps routed | r13 | met |
+| Data slew at SS (Liberty) | 320 ps | no violation after routing (25 nets buffered at a 30% margin at global route); r13 had 4 nets over at 10% | r14 ECO, flow timing | met, not signed off |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 165.2 ps, skew 18.5 ps routed | r14 | met |
 | Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass, port skew 43.6 ps | r11, `signoff` | met in r11 |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `5cab07f` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `5cab07f` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` at `5cab07f` | met |
-| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r11 routed | met in r11 |
-| Idle standard-cell power | 15% of full load | 17.79% on r14's tree stage; 14.71% with the head's tree (64 registers a gate, arrivals balanced), trial at the tree stage; r11 measured 11.67% with two gate levels | `make idle-power`, r14 tree stage and trial | missed in r14 |
+| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r14 routed | met |
+| Idle standard-cell power | 15% of full load | 17.55% routed (2.066 of 11.773 mW); 14.71% with the head's tree in a tree-stage trial; r11 measured 11.67% with two gate levels | `make idle-power`, r14 routed; trial | missed |
 | SLVT share | 32% of instances | 7.01% | cell audit of the routed database, r11 | met in r11 |
 | Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r11 | met in r11 |
 | Static IR drop | 3% per rail | 1.80% (VDD), 1.70% (VSS) | `signoff` ir, r11 | met in r11 |
 | Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um, 53.02% at the floorplan (r13 had grown to 158.274 x 237.600 um) | r14 floorplan | met in r14's flow, not yet signed off |
 | Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 53,475 logic instances routed (clones, merge gates and hold buffers added) | r13 | 2.2% over the planned size |
-| Routing, DRC | no marker | 0 router markers after 5 passes | r13 | met, `signoff` not run |
-| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r11 | met in r11 |
+| Routing, DRC | no marker | 0 router markers after 7 passes | r14 | met in the router |
+| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r14 | met |
 | Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r11 routed | met in r11 |
 | Full-load power | | 40.72 mW on the workload at TT | `signoff` power, r11 | figure |
 
