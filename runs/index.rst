@@ -33,7 +33,7 @@ r10   ``5cab07f``  ``e0d287f``  Sign-off         +2.1     0        +3.5   0     
 r11   ``5cab07f``  ``e0d287f``  Sign-off         +2.9     0        +5.5   0         0     8,243
 r12   ``5cab07f``  ``c64096e``  Global route     +0.1     0        +10.0  0               8,254
 r13   ``5cab07f``  ``3a9def4``  Detailed route   +20.6    0        -1.4   0         0     8,535
-r14   ``5cab07f``  ``bbed9ca``  Global route     -0.0     -0.0     +9.6   0               8,365
+r14   ``5cab07f``  ``c0cd65f``  Sign-off         +5.9     0        +4.5   0         0     8,365
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -109,9 +109,12 @@ r13    ``r13_one_gate.rst``        One gate on each clock path through
                                    was stopped there
 r14    ``r14_power_tree.rst``      The tree ahead of the gates on BUFx6f with
                                    gates in clusters of eight and macro leads
-                                   set in place: 326.0 ps, 74.2 ps and leads
-                                   31.5 to 45.4 ps at the tree stage, idle
-                                   power 17.79%; 64 registers a gate with
-                                   balanced arrivals measured 14.71% in a
-                                   trial; the tree stage repeats exactly
+                                   set in place: the clock check passes
+                                   routed (303.0 ps, 74.2 ps, leads 26.9 to
+                                   45.6 ps); the ECO routes nothing; sign-off
+                                   passes 27 checks and fails goals on a
+                                   stale pending row; idle power 17.55%; 64
+                                   registers a gate with balanced arrivals
+                                   measured 14.71% in a trial; the tree stage
+                                   repeats exactly
 ====== =========================== ===========================================

@@ -296,3 +296,45 @@ The legalizations inside the stage logged 17,130, 17,120 and 17,015
 mirrored instances in both 12-thread runs, and 17,130, 17,121 and 17,015
 at 6 threads; the databases written are equal all the same. The earlier
 difference did not recur, and its row is taken off the pending list.
+
+8. Checks and sign-off
+======================
+
+The final stage wrote setup +5.9 ps and hold +4.5 ps, and the cell audit
+of the routed database passed (52,485 logic instances, SLVT 8.04% of them,
+none off the list, fill, taps and repair buffers included). The project's
+checks on the routed netlist and its SPEF gave the results below
+(``r14_checks.txt``).
+
+=============================== ========================================
+Check                           Result
+=============================== ========================================
+Four-state reset simulation     pass
+Flops behind clock gates        99.21%, pass
+Idle power                      17.55% (2.066 of 11.773 mW), fail
+Clock check                     core_clk 303.0 ps and 74.2 ps, leads
+                                26.9 to 45.6 ps; cfg_clk 165.2 ps and
+                                18.5 ps; pass
+Scan shift                      8 chains, no miss, pass
+Floorplan rules                 every rule passed
+=============================== ========================================
+
+``make views`` built every view from the final database, the first views
+made from a routed database of this flow. The readback check of the flow's
+head (``make view-check``, run from the main checkout on these views) fails
+as it did on r13's views: at SS on 345 ports, the largest 270.6 ps at
+``core_rst_n``, and at FF the largest 159.4 ps at ``pln1_hdr_ready``.
+
+``signoff run`` passed 27 checks, among them electrical (no slew over the
+limit, where r11 had 7 pins), slack (setup +5.9 ps, hold +4.5 ps), lvs,
+drc, ir and gatesim, and failed one, goals
+(``r14_signoff_summary.txt``)::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row rdt_tracker:goals:die_area_um2: remove the row
+    SIGNOFF FAIL rdt_tracker (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die area goal itself passed (37,550 um2 against 37,551), and the
+failure is the stale pending row from r13, which the clone's
+``signoff/pending`` still held. The row is removed from the list. The run
+recorded its figures in ``signoff.csv`` (full-load power 41.778 mW at TT).

@@ -7,16 +7,16 @@ rdt_tracker,bench_rd_cycles_per_read,2
 rdt_tracker,bench_rsp_cycles_per_header,2
 rdt_tracker,bench_workload_end_ns,8584.4
 rdt_tracker,bench_workload_start_ns,5584.4
-rdt_tracker,cell_area_um2,8242.77
+rdt_tracker,cell_area_um2,8365.41
 rdt_tracker,core_area_um2,35860.2
 rdt_tracker,die_area_um2,37550.4
 rdt_tracker,excepted_endpoints,1568
 rdt_tracker,exceptions,14
-rdt_tracker,hold_slack_ns,0.0055
+rdt_tracker,hold_slack_ns,0.004489
 rdt_tracker,max_delays_ns,11.25
 rdt_tracker,period_ns,1.25
-rdt_tracker,power_mw,40.7163
-rdt_tracker,setup_slack_ns,0.002894
+rdt_tracker,power_mw,41.7776
+rdt_tracker,setup_slack_ns,0.005902
 rdt_tracker,synth_cells,47781
-rdt_tracker,timed_endpoints,46142
-rdt_tracker,wire_length_um,561112
+rdt_tracker,timed_endpoints,46840
+rdt_tracker,wire_length_um,555313

@@ -38,8 +38,12 @@ core_clk insertion 303.0 ps and skew 74.2 ps against 350 and 80 ps, every
 macro lead between 26.9 and 45.6 ps, inside 40 +/- 20 ps. The 30% slew
 margin at global route left no slew violation after routing, so the ECO
 closed setup with three threshold swaps (-13.4 to +5.9 ps) and routed
-nothing; hold is +4.5 ps at FF. Reset simulation, gated-flop share and the
-clock check pass; idle power fails.
+nothing; hold is +4.5 ps at FF. Reset simulation, gated-flop share, the
+clock check, scan shift and the floorplan rules pass; idle power fails.
+`signoff run` passed 27 checks (electrical, slack, lvs, drc, ir and
+gatesim among them) and failed goals only because `signoff/pending` still
+held r13's die-area row, whose goal now passes (37,550 um2 against 37,551);
+the row is removed (`runs/r14_signoff_summary.txt`).
 
 Idle power is the open conflict of this structure. On r14's routed
 netlist it measures 17.55% of full-load cell power against 15% (`make
@@ -68,34 +72,33 @@ The figures below come from the runs that they name.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.9 ps after the ECO's threshold swaps (-13.4 ps routed, at a gate enable); r11 sign-off +2.9 ps | r14 final database, flow timing | met, not signed off |
-| Hold at FF | 8 ps uncertainty | +4.5 ps (fast corner alone, as sign-off reads it); r11 sign-off +5.5 ps | r14 final database, flow timing | met, not signed off |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.9 ps after the ECO's threshold swaps (-13.4 ps routed, at a gate enable) | r14, `signoff` slack | met |
+| Hold at FF | 8 ps uncertainty | +4.5 ps | r14, `signoff` slack | met |
 | Clock insertion, skew | 350 ps, 80 ps | 303.0 ps, 74.2 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r14, `make clock-check` on the routed database | met |
 | Macro clock lead | 40 +/- 20 ps | 26.9 ps (way 1) to 45.6 ps (way 0); r13 had 15.0 ps | r14, `make clock-check` | met |
-| Clock slew at TT | 60 ps | 34.8 ps | r11, `signoff` | met in r11 |
+| Clock slew at TT | 60 ps | within the limit (`signoff` clocks passes) | r14, `signoff` | met |
 | Data slew at SS (Liberty) | 320 ps | no violation after routing (25 nets buffered at a 30% margin at global route); r13 had 4 nets over at 10% | r14 ECO, flow timing | met, not signed off |
 | cfg_clk, scan shift | 10 ns | cfg_clk insertion 165.2 ps, skew 18.5 ps routed | r14 | met |
-| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass, port skew 43.6 ps | r11, `signoff` | met in r11 |
+| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r14, `signoff` | met |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `5cab07f` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `5cab07f` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` at `5cab07f` | met |
 | Flops behind clock gates | 90% | 99.21% | `make gating-share`, r14 routed | met |
 | Idle standard-cell power | 15% of full load | 17.55% routed (2.066 of 11.773 mW); 14.71% with the head's tree in a tree-stage trial; r11 measured 11.67% with two gate levels | `make idle-power`, r14 routed; trial | missed |
-| SLVT share | 32% of instances | 7.01% | cell audit of the routed database, r11 | met in r11 |
-| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r11 | met in r11 |
-| Static IR drop | 3% per rail | 1.80% (VDD), 1.70% (VSS) | `signoff` ir, r11 | met in r11 |
-| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um, 53.02% at the floorplan (r13 had grown to 158.274 x 237.600 um) | r14 floorplan | met in r14's flow, not yet signed off |
-| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 53,475 logic instances routed (clones, merge gates and hold buffers added) | r13 | 2.2% over the planned size |
-| Routing, DRC | no marker | 0 router markers after 7 passes | r14 | met in the router |
+| SLVT share | 32% of instances | 8.04% of 52,485 logic instances | cell audit of the routed database, r14 | met |
+| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r14 | met |
+| Static IR drop | 3% per rail | `signoff` ir passes (r11: 1.80% VDD, 1.70% VSS) | `signoff` ir, r14 | met |
+| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r14, `signoff` goals | met |
+| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 52,485 logic instances routed | r14 cell audit | 0.3% over the planned size |
+| Routing, DRC | no marker | 0 router markers after 7 passes; `signoff` drc and lvs pass | r14 | met |
 | Four-state reset, control outputs | no unknown | none | `make reset-sim`, r14 | met |
-| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r11 routed | met in r11 |
-| Full-load power | | 40.72 mW on the workload at TT | `signoff` power, r11 | figure |
+| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r14 routed | met |
+| Full-load power | | 41.78 mW on the workload at TT | `signoff` power, r14 | figure |
 
 The open items are listed in `signoff/pending`. The run records say what
-was run on which database. The last sign-off summary is r11's
-(`runs/r11_signoff_summary.txt`, with `runs/r11_checks.txt` and the
-recorded figures in `runs/signoff.csv`); r13 and r14 have not reached
-sign-off.
+was run on which database. The last sign-off summary is r14's
+(`runs/r14_signoff_summary.txt`, with `runs/r14_checks.txt` and the
+recorded figures in `runs/signoff.csv`).
 
 ## Layout of the repository
 
