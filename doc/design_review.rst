@@ -204,7 +204,7 @@ The findings are given in the table below. Runs set in code type, such as
        12).
      - Sign-off hold slack at the fast corner, skew script with macros
        included
-     - Open: in runs r10 and r11 every macro input meets hold at FF in sign-off (hold +3.5 and +5.5 ps over the design), but the clock check finds way 2 leading by 14.8 and 19.0 ps (r08: ways 0 and 1 at 4.4 and 19.8 ps). With one gate on each path (r13) the routed leads are 15.0 to 38.2 ps, way 1 the shortest: the leads are set at the tree stage, and routing shortened every one of them
+     - Closed in run r14: with the leads set by taps tried in place at the tree stage, the routed leads are 26.9 to 45.6 ps and the clock check passes, and sign-off's hold at FF is +4.5 ps over the design. Earlier runs missed the lead window (r11: way 2 at 19.0 ps; r13: way 1 at 15.0 ps)
    * - DR-16
      - In idle each way was free in each phase B, so a full-rate aging scan
        loaded about 330 flip-flops a frame. That is about 14% of full-load
