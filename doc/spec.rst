@@ -890,7 +890,8 @@ Routing and extraction            5 ps      none            none
 Total                             80 ps     60.4 ps         74.2 ps
 ================================= ========= =============== ===============
 
-Routing lowered r13's skew from 60.4 ps at the tree stage to 55.1 ps. Its
+Routing lowered r13's skew from 60.4 ps at the tree stage to 55.1 ps and
+left r14's at 74.2 ps, with 303.0 ps of insertion. Its
 earliest sink was a macro clock at the tree stage and a register once
 routed, and routing shortened every macro lead, to 15.0 to 38.2 ps from
 25.1 to 39.2 ps (section 8.2). Port registers sit near their pins, and
@@ -914,7 +915,7 @@ within 15 ps of the one that it needs, each measured in place, and keeps
 the one that brings its lead nearest 40 ps. A lead still longer than 40 ps
 by more than half a delay buffer (about 29 ps) gets a ``BUFx4`` delay
 buffer at its gate's clock pin. In r14 this gave leads of 31.5 to 45.4 ps
-at the tree stage.
+at the tree stage and 26.9 to 45.6 ps on the routed database.
 
 Hold at a macro input needs 63 ps at the fast corner, which is the 50 ps hold
 of the typical-only view with a 10% derate, plus 8 ps of hold uncertainty.
