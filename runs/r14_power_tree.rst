@@ -338,3 +338,16 @@ The die area goal itself passed (37,550 um2 against 37,551), and the
 failure is the stale pending row from r13, which the clone's
 ``signoff/pending`` still held. The row is removed from the list. The run
 recorded its figures in ``signoff.csv`` (full-load power 41.778 mW at TT).
+
+``signoff run`` was then run again on the same build, in the same clone,
+with ``--out`` in a folder of its own and ``signoff/pending`` replaced for
+that run by the list without the die-area row (``r14_signoff_rerun.txt``)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS rdt_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This verdict comes from that second ``signoff run``, not from ``make
+signoff``, whose own ``signoff run`` printed SIGNOFF FAIL on the stale row.
+The project's idle-power check still fails, so the design is not signed
+off against every target of the specification.

@@ -16,7 +16,7 @@ the update logic between them, the context table in the north-east corner.
 
 ## State
 
-The design is **not signed off**. The RTL is frozen at commit `5cab07f`
+The design is **not signed off against every target**: idle power misses its 15%. The RTL is frozen at commit `5cab07f`
 (specification, section 13.5) with the outline fixed at 158.220 x
 237.330 um. Every stage of `make signoff` runs at one pinned thread count
 (12), and `make signoff` refuses another.
@@ -43,7 +43,10 @@ clock check, scan shift and the floorplan rules pass; idle power fails.
 `signoff run` passed 27 checks (electrical, slack, lvs, drc, ir and
 gatesim among them) and failed goals only because `signoff/pending` still
 held r13's die-area row, whose goal now passes (37,550 um2 against 37,551);
-the row is removed (`runs/r14_signoff_summary.txt`).
+the row is removed (`runs/r14_signoff_summary.txt`). `signoff run` on the
+same build with that row taken out printed SIGNOFF PASS (29 passed;
+`runs/r14_signoff_rerun.txt`). That verdict is from a second `signoff run`,
+not from `make signoff` itself, and idle power still misses its target.
 
 Idle power is the open conflict of this structure. On r14's routed
 netlist it measures 17.55% of full-load cell power against 15% (`make
