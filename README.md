@@ -67,7 +67,7 @@ is corrected.
 
 The clock tree stage now repeats exactly: two runs at 12 threads and one at
 6 threads from r14's placed database wrote byte-identical databases.
-CI passes in fresh clones of `bbed9ca` and `f0c0898` (3 of 3 each). `make
+CI passes in fresh clones of `bbed9ca`, `f0c0898` and `5b1b48a` (3 of 3 each); the commits after `5b1b48a` change documents and run records only. `make
 model` on the frozen RTL repeats the recorded model results (specification,
 section 13.4).
 
