@@ -265,5 +265,6 @@ signoff: check-threads signoff-flow
 	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    || failed="$$failed check-floorplan"; \
 	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) view-check || failed="$$failed view-check"; \
 	signoff run signoff/rdt_tracker.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -263,12 +263,46 @@ Each timing model is written in a session of its own, because with both
 corners loaded the fast model takes the slow clock-to-output. The session
 reads the final database, that corner's cell views, the SPEF and the
 functional SDC, so ``scan_en`` and ``test_mode`` are held at 0. The SRAMs
-have typical views only, and both models are built on them. The SDC's
-``set_driving_cell`` is left out of the model session, since a driver on the
-clock port would add its delay to every clock-to-output arc and to the clock
-tree path. The 5% derate and the clock uncertainty do not enter the models,
-so chip timing must apply its own. The insertion delay of each clock is the
-clock tree path of its pin in the model.
+have typical views only, and both models are built on them.
+
+``write_timing_model`` gives the structure of each model: its ports, pin
+capacitances, the load tables of the outputs and the clock tree path of each
+clock pin. Its arc values are not used as written, because the command sets
+the SDC's derates aside while it traces the ports, keeps only the late
+clock-to-output, subtracts the capture clock's latency on the reset paths,
+which ``set_max_delay -ignore_clock_latency`` bounds, and sees each input
+without its driver's slew. ``flow/views.tcl`` therefore replaces every
+setup, hold and clock-to-output value from the block's own timing at the
+loaded corner, with the SDC's derates, exceptions and driving cells in
+force. For each edge of each port, over the worst end of each path group:
+
+- a setup value is the data delay minus the capture clock latency plus the
+  register's setup time, and a path bounded by a maximum delay that ignores
+  clock latency (the resets) takes no capture latency;
+- a hold value is the capture clock latency minus the data delay plus the
+  hold time;
+- a clock-to-output value is the late arrival at the slow corner and the
+  early arrival at the fast corner, at the SDC's 4 fF load, and the output's
+  load table is shifted to pass through it.
+
+The chip supplies the drivers of the ports, so their delay leaves every arc
+while their slew stays in: a data delay counts from the port's first load,
+and the delay of the clock port's driver, up to its first load, comes off
+each clock latency. A derate acts on a delay arc at the chip level but not
+on a check. The setup and hold values therefore keep the block's 5% derate
+(10% on the SRAMs), and the clock-to-output values are written divided by
+the SDC's global derate of their side, so that the same derate in the
+chip's timing gives the block's derated arrival again. Chip timing must
+therefore apply the global derate of the handed-over SDC, 0.95 early and
+1.05 late on cells and nets, to the models' delay arcs; without it the
+clock-to-output values are 5% short at the slow corner. The fast model's
+clock-to-output values are the early arrivals, so the fast model serves
+hold analysis only, and the slow model setup analysis. The clock tree path
+of each clock pin is written by ``write_timing_model`` without derate. The
+script fails when a draft arc has no measured end, when a measured end has
+no draft arc, or when the SDC holds a path delay that does not ignore clock
+latency, a multicycle path, a clock that does not rise at 0, or no single
+global derate.
 
 The mode files in ``constraints/`` set propagated clocks, and refer the port
 delays to the register nearest the mean clock arrival, only when the clock
@@ -281,11 +315,7 @@ corners.
 The abstract leaves the gaps between the M8 straps and between the M9 supply
 pins free for chip routing. The rest of the block is covered on M1 to M7.
 
-No view has been built from a final database yet. The view sessions have
-been run on a copy of the clock-tree database with estimated parasitics.
-There the LEF read back with every pin on its edge and layer, both models read
-back with their pins and arcs, and each handed-over SDC gave the same slack as
-its mode's own SDC.
+``make views`` first built every view from a final database in run r14.
 
 ``make view-check`` reads the views back at each corner. One session reads
 the final database with its SPEF and the functional SDC, and records the
@@ -303,14 +333,19 @@ read. ``make view-check-bad`` runs the check on two corrupted copies of the
 slow views, made by the generators in ``tests/cases``, and passes only when
 each copy fails on the pin or arc that was changed.
 
-The tolerance of 10 ps is set by the ports where the model follows the
-block's own path. At the slow corner every output agrees within 7.3 ps, a
-residue of the drivers at the ports and of the model's interpolation at the
-4 fF load. A larger error would approach the 8 ps hold uncertainty.
+``make signoff`` runs ``make view-check`` after ``make views``, and fails
+when it fails.
 
-The check was run on views made from the routed database of r13 with its
-SPEF, and these views fail it. The differences, slack at the top minus slack
-in the block, are given in the table below.
+The tolerance of 10 ps stands for what the models cannot follow: an input's
+driver sees the model pin's capacitance at the top and the routed net in the
+block, and a clock-to-output table is interpolated between its load points.
+A larger error would approach the 8 ps hold uncertainty.
+
+The check was run with the models of the script above on the routed
+database of r14 and its SPEF, with the abstract and the handed-over
+functional SDC that ``make views`` had built from it, and passed at both
+corners. The differences, slack at the top minus slack in the block, are
+given in the table below. A positive difference makes the top optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -321,44 +356,36 @@ in the block, are given in the table below.
      - Difference (ps)
      - Largest at
    * - SS, setup
-     - Every output (366)
-     - -7.3 to -3.1
-     - ``scan_out[7]``
+     - Inputs (378 compared)
+     - -2.3 to +7.1
+     - ``pln0_hdr_data[45]``
    * - SS, setup
-     - Data inputs, ``scan_in`` (376)
-     - +11.7 to +35.2
-     - ``pln0_hdr_data[14]``
-   * - SS, setup
-     - ``cfg_rst_n``, ``core_rst_n``
-     - +136.3, +229.9
-     - ``core_rst_n``
+     - Outputs (366 compared)
+     - -0.4 to +2.8
+     - ``reg_ack``
    * - FF, hold
-     - Data inputs, ``scan_in`` (376)
-     - +5.6 to +12.7
-     - ``pln1_hdr_data[83]``
+     - Inputs (376 compared)
+     - -2.9 to +1.4
+     - ``pln0_hdr_data[45]``
    * - FF, hold
-     - Outputs driven by a register through buffers (326)
-     - +9.1 to +15.3
-     - ``dma_plc_desc[64]``
-   * - FF, hold
-     - Valid, ready and acknowledge outputs, ``reg_rdata`` (40)
-     - +44.2 to +128.6
-     - ``reg_rdata[18]``
+     - Outputs (366 compared)
+     - -0.1 to +2.2
+     - ``reg_ack``
 
-Each difference makes the top optimistic, apart from the slow outputs. On
-the paths traced, the setup arcs of the slow model take the capture clock at
-its late arrival, while the block takes it early under the 5% derate. The
-inputs therefore gain about a tenth of the capture latency. The reset inputs
-are bounded by a maximum delay that ignores clock latency, yet their model
-arcs still subtract the capture latency. At the fast corner the
-clock-to-output arcs hold a path longer than the block's shortest, so an
-output with logic after its register shows more hold slack at the top. Chip
-hold timing on the fast model is therefore not safe at these outputs until
-the models are corrected.
+Before the arcs were replaced, the same check on r13's views found the top
+optimistic by up to 35.2 ps at the slow inputs, 229.9 ps at ``core_rst_n``
+and 128.6 ps at the fast outputs (run records, r14, section 8).
 
-``scan_en`` and ``test_mode``, which the functional SDC holds at 0, differ
-by less than 1 ps. ``reg_wdata[31]`` reaches no register in the block
-(``report_checks`` finds no path from it on r13's routed database), so
-neither model has an arc for it. The block session reads -4,153.9 ps of
-setup slack there, which is its input delay and clock latency with no
-required time, and the check fails on the port.
+``make view-check-bad`` was run on the same views: the copy with
+``pln0_hdr_valid`` shifted by 0.5 um failed on that pin, and the copy with
+the arcs of ``dma_plc_valid`` scaled by 1.1 failed on that port (slack
+27.7 ps at the top against 107.9 ps in the block).
+
+A port from or to which no path is timed counts as unconstrained, at both
+levels, since OpenSTA's slack property there reads the arrival with no
+required time. On r14 these are ``reg_wdata[31]``, which reaches no pin in
+the block, so that neither model has an arc for it, ``sch_cpl_data[63:62]``,
+which the block drives at a constant, and ``scan_en`` and ``test_mode``,
+which the functional SDC holds by case analysis: five ports at the slow
+corner. At the fast corner the two resets, whose hold paths are false, make
+seven.

@@ -70,7 +70,13 @@ proc clock_ports {} {
     return $found
 }
 
+# A port from or to which no path is timed (no load, or a constant by case
+# analysis) is INF: its slack property then reads the arrival alone
 proc port_slack {port side} {
+    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {![llength [find_timing_paths $through $port -path_delay $side -group_path_count 1]]} {
+        return INF
+    }
     set slack [get_property $port slack_$side]
     if {$slack eq "INF" || abs($slack) > 1e20} {
         return INF
@@ -119,7 +125,11 @@ if {$level eq "block"} {
         if {$name in $clocks} {
             continue
         }
-        lappend lines [list slack $name [get_property $port direction] [port_slack $port $side]]
+        set slack [port_slack $port $side]
+        if {$slack eq "INF"} {
+            puts "$name has no timed path in the block"
+        }
+        lappend lines [list slack $name [get_property $port direction] $slack]
     }
 
     # Clock arrival of each reference register named by the handed-over SDC

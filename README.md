@@ -57,13 +57,15 @@ measured 14.71% with 335.3 ps of insertion and 74.2 ps of skew at the tree
 stage, and 343.9 ps and 80.7 ps at global route. That tree has not been
 detail-routed or signed off.
 
-The hand-off views have a readback check (`make view-check`). On views
-made from r13's routed database it fails: the Liberty models are
-optimistic against the block's own timing, up to 35 ps of setup at the
-inputs and 230 ps at the reset inputs at SS, and up to 129 ps of hold at
-outputs with logic after their register at FF (integration notes,
-section 7). The models are not fit for chip timing until `flow/views.tcl`
-is corrected.
+The hand-off views have a readback check (`make view-check`), which
+`make signoff` now runs after `make views`. The Liberty models take their
+structure from `write_timing_model` and every setup, hold and
+clock-to-output value from the block's own derated timing at the corner
+(integration notes, section 7). Built so from r14's routed database, both
+models pass the check: the top's port slacks lie within -2.9 to +7.1 ps of
+the block's, against a tolerance of 10 ps. Before, the models were
+optimistic by up to 230 ps at the reset inputs at SS and 129 ps of hold at
+outputs at FF.
 
 The clock tree stage now repeats exactly: two runs at 12 threads and one at
 6 threads from r14's placed database wrote byte-identical databases.
