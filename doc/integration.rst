@@ -46,6 +46,41 @@ normally in a transfer at either of the two edges before, and whatever such
 a transfer brought into the block is then lost with the reset, like the
 other reads and headers in flight.
 
+The two resets need no sequencing. Either may be asserted alone, both may
+be asserted together or in either order, and each may be released first.
+The table below gives the ports of each domain while its reset acts, from
+the third edge after the port is sampled low up to the second edge after it
+is sampled high, and from the third edge after that (Interface, section
+4.6). A data output carries no meaning while its valid is low.
+
+.. list-table:: Ports during and after a reset
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Ports
+     - While the reset acts
+     - After it
+   * - ``pln0_hdr_ready``, ``pln1_hdr_ready``
+     - Low
+     - Headers are accepted from the third edge. Those taken before the
+       memories are cleared and the quiet period has ended leave as
+       unmatched
+   * - ``dma_plc_valid``
+     - Low
+     - Rises for the descriptors of the headers taken
+   * - ``sch_rd_ready``
+     - Low
+     - Low for the 2,048 cycles of clearing and through the quiet period
+   * - ``sch_req_valid``, ``sch_cpl_valid``, ``sch_rtx_valid``
+     - Low
+     - Low until reads are accepted again, since no message is open
+   * - ``reg_ack`` (register reset)
+     - Low, ``reg_req`` ignored
+     - Each access is answered
+   * - ``reg_ack`` (core reset alone)
+     - Each access is answered
+     - Each access is answered
+
 The DMA engine's payload queues and the receive pipeline must be reset
 whenever ``core_rst_n`` is asserted, by the same reset or by one that covers
 it (Design Review, DR-09). A core reset drops the messages and descriptors
@@ -83,6 +118,47 @@ again with the Liberty model. The plane ports have the smallest budget because
 the receive pipeline abuts the west edge, and the scheduler ports the largest
 because they cross the die. The time that each budget leaves inside the block
 is derived in the Specification, section 11.
+
+The budgets are the outside delays of the table below, which the handed-over
+SDC (``rdt_tracker_func.sdc``) sets on each port. Their reference is the
+clock pin of one named register, the one nearest the mean arrival of its
+clock, so that they count from the mean arrival and not from the clock port.
+The Liberty models give the block's side of the same paths from the clock
+pin of the block: a setup or hold value on each input and a clock-to-output
+table on each output (section 7). Chip timing on the models therefore needs
+no budget. A chip path from a block output to a chip register, for example,
+is timed from the block's clock pin through the model's clock-to-output arc.
+The budgets only divide such a path between the block and the chip.
+
+.. list-table:: Port budgets (outside delay, both input and output)
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``pln0_*``, ``pln1_*``
+     - ``core_clk``
+     - 500 ps
+   * - ``dma_*``
+     - ``core_clk``
+     - 560 ps
+   * - ``sch_*``
+     - ``core_clk``
+     - 690 ps
+   * - ``reg_*``, ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 4 ns (scan 3 ns)
+   * - ``scan_*`` other, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 375 ps (30% of the period)
+   * - Every port, shift mode
+     - both at 10 ns
+     - 3 ns (30% of the period)
+
+The resets have no budget. Each is bounded at one ``core_clk`` period from
+its port to the first synchronizer stage, with clock latency ignored, and has
+no hold relation (``constraints/func.sdc``).
 
 3. Placement and Scheduler Records
 ==================================
@@ -170,14 +246,38 @@ both clocks run at 10 ns. ``test_mode`` opens all clock gates and lets
 (Specification, section 2.3). In functional operation both test inputs must
 be held at 0.
 
-The chains hold about 11,000 flip-flops, about 1,400 each, so one load takes
-about 14 us at 10 ns. The reset synchronizer stages are plain flip-flops and
-can be stitched like the others, because ``test_mode`` takes the internal
-resets straight from the ports. The chain lengths are fixed at scan
-insertion.
+Scan insertion stitches each chain by placement, so the lengths below are
+those of run r14's scan stage. A load of the longest chain takes 1,505
+cycles, 15.05 us at 10 ns.
+
+.. list-table:: Scan chains (run r14)
+   :header-rows: 1
+   :widths: 16 16 16 20
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0 to 6
+     - ``core_clk``
+     - 1,504 or 1,505 each
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+   * - 7
+     - ``cfg_clk``
+     - 283
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The chains hold 10,816 flip-flops. Each chain holds registers of one clock,
+so no chain needs a lockup latch. The reset synchronizer stages are plain
+flip-flops and are stitched like the others, because ``test_mode`` takes
+the internal resets straight from the ports. The scan-inserted netlist
+(``rdt_tracker_scan.v``) gives the order of each chain.
 
 6. Floorplan and Power
 ======================
+
+6.1 Outline and pins
+--------------------
 
 The outline is a portrait rectangle of width to height 2:3, fixed at RTL
 freeze at 158.220 x 237.330 um (Specification, section 7.1.1). The
@@ -185,19 +285,44 @@ pins sit on the edges that face their neighbors, with the plane ports and
 ``core_clk`` on the west, the DMA port on the east, the scheduler ports on the
 north, and the register port, ``cfg_clk`` and scan on the south. West and
 east pins are on M6, and north and south pins on M5 (Specification,
-section 7.3).
+section 7.3). Each signal pin is a shape of one track width, flush with its
+edge: 24 nm wide and 84 nm deep on M5, 32 nm wide and 69 nm deep on M6.
 
-Signals inside the block use M1 to M7. Power is a mesh on M8 and M9, fed at
-M9 points from bumps on a 50 um pitch for each rail, and the chip must provide
-those bumps over the block. Routing over the block is limited to what the
-abstract LEF leaves free on M8 and M9.
+The table below gives each port's span along its edge, from the final
+database of run r14. ``doc/pins.csv`` lists the position of every pin shape.
+Both are written by ``make pin-table``. Bits of a bus marked "mixed" do not
+follow their index along the edge.
+
+.. include:: pin_table.rst
+
+Signals inside the block use M1 to M7, and the abstract LEF covers M1 to M7
+over the whole outline. On M8 it keeps out only the block's straps, and on
+M9 only the supply pins, so chip routing can cross the block on M8 and M9
+between them. The SRAMs lie inside the outline and need no keep-out of
+their own at the chip level.
+
+6.2 Power
+---------
+
+Power is a mesh of horizontal M8 and vertical M9 straps, 1.6 um wide on a
+10.8 um pitch for each rail, over M5 straps on a 5.4 um pitch (2.16 um over
+the SRAMs) and the M2 rails of the rows. The M9 straps are the supply pins
+of the abstract. The chip must place bumps over the block on a 50 um pitch
+for each rail, VDD and VSS offset from each other by 25 um in x and in y, on
+a grid centred on the block, and join each bump to the nearest M9 strap of
+its rail. The sign-off's IR analysis feeds VDD at 15 and VSS at 16 such
+points, listed in ``signoff/rdt_tracker.toml`` under ``[power]``.
 
 The block holds its static drop to 3% of the supply per rail, counted from
-ideal sources at its M9 feed points (Specification, section 7.4). The drop of
-the package and the chip grid up to those points adds to it. The chip's
-IR-drop limit per rail must therefore be shared between the levels, with the
-block's 3% as one part. The block's figures rest on assumed macro powers and
-are estimates.
+ideal sources at those points (Specification, section 7.4). Run r14 read
+1.82% (12.7 mV at 0.7 V) on the worse rail. The drop of the package and the
+chip grid up to the bumps adds to it, so the chip's IR-drop limit per rail
+must be shared between the levels, with the block's 3% as one part.
+
+The SRAM views carry no power. The sign-off takes 1.5 mW for each
+``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3.0 mW for the
+``fakeram7_2048x39``, from the locked limits, so the block's power (41.8 mW
+in r14, TT, workload) and its IR drop are estimates.
 
 7. Hand-off Views
 =================
@@ -389,3 +514,37 @@ which the block drives at a constant, and ``scan_en`` and ``test_mode``,
 which the functional SDC holds by case analysis: five ports at the slow
 corner. At the fast corner the two resets, whose hold paths are false, make
 seven.
+
+8. Sign-off and Estimates
+=========================
+
+The block is signed off by a ``make signoff`` run from a clean checkout at
+12 threads, which builds every stage, runs the project's checks on the final
+database, builds and reads back the views, and ends with the machine's
+``signoff`` command. No such run has yet passed everything. Run r14
+(``runs/r14_power_tree.rst``) passed every check but idle power (17.55%
+against 15%), and its ``signoff run`` failed only on a stale pending row;
+the same build passed ``signoff run`` once that row was removed. Its views
+are the ones described in section 7.
+
+The platform's SRAM views are typical only, so every figure below that
+involves an SRAM is an estimate.
+
+.. list-table:: Figures that rest on typical-only SRAM views
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Basis
+   * - Setup and hold of paths into and out of the SRAMs
+     - Typical arcs with a 10% derate each way at both corners
+       (Specification, section 10)
+   * - SRAM clock leads (40 ps +/- 20 ps)
+     - Typical setup and hold of the SRAM pins (Specification, section 8.2)
+   * - Power, idle power share
+     - Liberty power of the SRAMs where given, otherwise none; the
+       sign-off adds the macro powers of section 6.2
+   * - IR drop
+     - The same macro powers, spread over each SRAM's supply pins
+   * - Liberty models
+     - Built with the SRAMs' typical views at both corners

@@ -157,3 +157,15 @@ view-check-bad:
 	@! $(call view_check_top,slow,$(VIEWS_DIR)/$(TOP).lef,$(VIEW_CHECK_DIR)/bad/$(TOP)_slow.lib,$(VIEW_CHECK_DIR)/bad/arc.log)
 	@grep '^VIEW CHECK FAIL: $(VIEW_BAD_ARC) ' $(VIEW_CHECK_DIR)/bad/arc.log
 	@echo "view-check-bad: both corrupted copies failed on the item changed"
+
+# ----------------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------------
+
+# Written into doc/ from the final database; PIN_RUN names the run
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_RUN)" || { echo "pin-table: set PIN_RUN to the run that built $(VIEWS_ODB)"; exit 1; }
+	PIN_ODB=$(VIEWS_ODB) PIN_CSV=doc/pins.csv PIN_RST=doc/pin_table.rst PIN_RUN=$(PIN_RUN) \
+	    $(OPENROAD) scripts/pin_table.tcl > $(BUILD)/pin_table.log 2>&1 || { tail -5 $(BUILD)/pin_table.log; exit 1; }
+	@tail -1 $(BUILD)/pin_table.log

@@ -6,8 +6,8 @@
 #            openroad -no_init -exit scripts/pin_table.tcl
 #
 # Writes every signal and supply pin of the database to PIN_CSV (one row a
-# pin shape) and a summary by port to PIN_RST, which the integration notes
-# include. Positions are in um from the lower left corner of the outline;
+# pin shape) and a summary by port, with the supply pins and M8 straps, to
+# PIN_RST, which the integration notes include. Positions are in um from the lower left corner of the outline;
 # a pin's position is the centre of its shape. Both files say that they are
 # generated, from which database and for which run.
 
@@ -67,7 +67,8 @@ foreach bterm [$block getBTerms] {
             set h  [um [expr {[$box yMax] - [$box yMin]}]]
             lappend rows [list $name $direction $signal $side $layer $cx $cy $w $h]
             if {$signal in {POWER GROUND}} {
-                dict lappend ports $base [list supply $direction $side $layer $cx $cy]
+                dict lappend ports $base [list supply $direction $side $layer $cx $cy \
+                    [um [expr {[$box yMin] - $y0}]] [um [expr {[$box yMax] - $y0}]] $w]
                 continue
             }
             if {$side eq "inside"} {
@@ -147,7 +148,31 @@ foreach supply $supplies {
     set shapes [dict get $ports $supply]
     set layers [lsort -unique [lmap shape $shapes {lindex $shape 3}]]
     set xs [lsort -real -unique [lmap shape $shapes {format %.3f [lindex $shape 4]}]]
-    lappend lines "``$supply``: [llength $shapes] shapes on [join $layers {, }], centred at x = [join $xs {, }] um."
+    set bottom [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 6}]]
+    set top_edge [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 7}]]
+    lappend lines [format "``%s`` pins: %d on %s, %.3f um wide, from y = %.3f to %.3f um, centred at x = %s um." \
+        $supply [llength $shapes] [join $layers {, }] [lindex $shapes 0 8] $bottom $top_edge [join $xs {, }]]
+    lappend lines ""
+}
+# M8 straps of the mesh, which the abstract keeps as obstructions
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set centres {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+                lappend centres [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2.0 - $y0}]]]
+                set strap_width [um [expr {[$box yMax] - [$box yMin]}]]
+            }
+        }
+    }
+    if {![llength $centres]} {
+        fail "[$net getName] has no M8 strap"
+    }
+    set centres [lsort -real -unique $centres]
+    lappend lines "``[$net getName]`` M8 straps: [llength $centres], [format %.3f $strap_width] um wide, centred at y = [join $centres {, }] um."
     lappend lines ""
 }
 lappend lines "[format %d $signal_count] signal pins in all."
