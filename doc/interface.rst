@@ -300,8 +300,8 @@ cycles.
 Each plane has its own two-entry input buffer, and ``plnN_hdr_ready`` is
 high whenever that buffer has room. The tracker issues one header every two
 cycles into its response pipeline. When both planes hold a header, the
-plane that did not issue last goes next. Headers of one plane are processed
-in their arrival order.
+plane that did not issue last goes next, and after a core reset plane 0 goes
+first. Headers of one plane are processed in their arrival order.
 
 Each issued header is matched by its key against every live message, then
 judged against that message's length and delivery window by the rules of
@@ -534,7 +534,8 @@ Status bits are seen through synchronizers, so they lag the core by a few
 ---------
 
 Writing CONTROL with bit 0 set starts an apply, unless one is already in
-progress. CONTROL.APPLY reads 1 until the core has answered. The apply sends
+progress. Writing it with bit 0 clear has no effect, so an apply cannot be
+withdrawn. CONTROL.APPLY reads 1 until the core has answered. The apply sends
 every configuration register to the core in one transfer.
 
 * If every seed equals the core's live seed, the new values take effect at
@@ -546,9 +547,17 @@ every configuration register to the core in one transfer.
 
 While an apply is in progress, a write to a configuration register waits
 until the apply is answered, which takes at most a few hundred core cycles
-once the core is out of reset. While the core domain is in reset, no apply
-is answered. Writes are then not held, and a pending apply is answered once
-the core has left reset and taken the configuration.
+once the core is out of reset. Such a write also waits while the transfer
+after a core reset is in flight. Reads, and writes to CONTROL and STATUS,
+never wait. While the core domain is in reset, no apply is answered. Writes
+are then not held, and a pending apply is answered once the core has left
+reset and taken the configuration.
+
+After each core reset the core asks for the configuration by itself
+(section 4.6). That transfer carries the register values at its start,
+whether they were applied or not, and it is always accepted, with new seeds
+as well. Values written while the core is in reset therefore take effect
+when it leaves reset.
 
 5.4 Counter reads
 -----------------
@@ -556,7 +565,9 @@ the core has left reset and taken the configuration.
 A read of a counter or of EPOCH samples the value in the core and returns it.
 The value is the counter's value at some cycle between the start and the end
 of the access. While the core domain is in reset, the read completes with
-zero and sets ZERO_READ.
+zero and sets ZERO_READ. While the core clears its memories after a reset,
+with CORE_RESET still set, counters are read normally and ZERO_READ is not
+set.
 
 6. Where requests meet
 ======================
@@ -572,6 +583,8 @@ Both planes on one message             Served in issue order, and each header se
                                        placed and a later one is a duplicate. The order
                                        of the placement descriptors shows which plane
                                        went first.
+Both planes hold headers               The planes issue in turn, starting with the plane
+                                       that did not issue last (section 4.2).
 Duplicate of a placed segment          Duplicate (1), or old duplicate (2) once the
                                        window has slid past it.
 Completion against a late response     A header issued after the completing header is
@@ -610,6 +623,29 @@ Seed apply during traffic              Intake closes and both pipelines drain. T
                                        otherwise refused with no change.
 Apply with unchanged seeds             Takes effect at once while traffic continues.
 Register write during an apply         Waits for the apply's answer, then completes.
+CONTROL write during an apply          No effect. Bit 0 clear does not withdraw the
+                                       apply, and bit 0 set starts no second one.
+Refusal against a clearing write       A refusal that arrives in the cycle of a write of
+                                       STATUS with bit 2 set leaves APPLY_REFUSED set.
+Configuration write in a core reset    Completes at once, also with an apply pending. The
+                                       core takes the value with the transfer after the
+                                       reset (section 5.3).
+Apply against a core reset             An apply that the core has not answered when its
+                                       reset takes hold is answered by the transfer after
+                                       the reset, and is accepted.
+Apply against a register reset         The order is free. The apply has either taken
+                                       effect in the core or been dropped, and the
+                                       reloaded registers show which.
+Access against a register reset        An access not acknowledged by edge 2 of the reset
+                                       is dropped. If reg_req is still high when the
+                                       reset ends, the access is taken again once the
+                                       reload has finished.
+Counter read against a core reset      A read that meets the start of the reset returns
+                                       either the value from before the reset or zero
+                                       with ZERO_READ set, and so does a read that starts
+                                       within four cfg_clk cycles after the reset ends.
+                                       During the clear that follows, counters are read
+                                       normally (section 5.4).
 Core reset alone                       As section 4.6. The register side is unaffected,
                                        and a counter read during the reset returns zero
                                        with ZERO_READ set.

@@ -1100,9 +1100,13 @@ workload        Sustained traffic on both planes and intake. Prints
                 and gives the activity for power.
 latency         Uncontended headers. Prints
                 ``FIGURE placement_latency_cycles``, the largest latency
-                seen.
+                seen. Then runs of headers offered on both planes in the
+                same cycle, whose descriptors must alternate between the
+                planes, starting with the plane that did not issue last.
 reorder         Reordered segments, duplicates, old duplicates, segments out
-                of window and beyond length. In seven messages the last two
+                of window and beyond length. A refused header and an
+                unmatched header on a live slot must leave the window base
+                of the next header alone. In seven messages the last two
                 missing segments are the window's first and a hole (window
                 bit 99, bit 127 and others), and only the hole may complete
                 the message.
@@ -1125,18 +1129,32 @@ slot_reuse      Completion or eviction, reinsertion into the same slot and a
                 kept busy by the other plane.
 backpressure    Each output ready held low in turn, then every ready toggling
                 at random while reads outpace their segments, so that
-                messages expire with descriptors still waiting.
+                messages expire with descriptors still waiting. A
+                retransmit record is held across epochs with ``TIMEOUT``
+                and ``SCAN_INTERVAL`` at 0, which act as 1.
 core_reset      Core reset alone in mid-traffic, with output back-pressure,
                 late responses after the reset, and an access in the first
                 cycle after it. Even and odd numbers of applies before it.
+                A READS read meets the fall of the reset at two offsets,
+                counters are read during the clear, plane 0 must issue
+                first after the reset, and values written during a reset,
+                with an apply pending, must take effect after it.
 register_reset  Configuration reset alone in mid-traffic, with an access in
                 the first cycle after it. Even and odd numbers of applies
-                before it, with read-back.
-register_map    The register map, counters and applies during traffic.
+                before it, with read-back. An apply meets the reset 1, 4
+                and 7 cycles before it, and the reloaded registers must
+                agree with the request headers that follow.
+register_map    The register map, counters and applies during traffic. A
+                request held high after its acknowledge must start no
+                second access, writes to counters and EPOCH must have no
+                effect, and the order of evictions must show the seeds of
+                an accepted apply in force.
 idle            Both planes quiet, only the aging scan running. Gives the
                 activity for idle power. Then, at ``SCAN_INTERVAL`` 8 and
                 ``EPOCH_LENGTH`` 1, back-to-back EPOCH reads check that each
-                epoch advance follows exactly one scan pass of 4,096 cycles.
+                epoch advance follows exactly one scan pass of 4,096 cycles,
+                and again at ``SCAN_INTERVAL`` 2 and 1 and at both values 0,
+                which act as 1.
 review_cases    The cases of the second design review (DR-24 to DR-29).
                 Completions are held behind a long hold of
                 ``dma_plc_ready`` and behind short holds placed around the
@@ -1428,23 +1446,14 @@ Results of the flow are kept in the run records.
 13.6 Known weaknesses of the verification
 -----------------------------------------
 
-The mutant check of ``signoff``, on the testbench of ``283b099`` and the RTL
-of ``5cab07f``, catches 30 of 30 mutants in the full draw and 18 of 20 in the
-control draw. The two survivors are given in the table below.
+The mutant check of ``signoff``, on the testbench of this revision and the
+RTL of ``5cab07f``, catches 30 of 30 mutants in the full draw (one of them
+by a hang) and 19 of 20 in the control draw. The survivor is given in the
+table below.
 
 +----------------------------------------+-------------------------------------+
 | Mutant                                 | State                               |
 +========================================+=====================================+
-| 98: ``u_aging.visits`` bit 4 of way 1  | Bench gap. It moves the end of way  |
-| inverted                               | 1's full pass by up to 16 visits,   |
-|                                        | which shows only as a slightly      |
-|                                        | early or late epoch when way 1      |
-|                                        | finishes last. The epoch pace check |
-|                                        | of the idle run bounds each span    |
-|                                        | between advances only to about 230  |
-|                                        | cycles, so a test that times the    |
-|                                        | way 1 scan exactly is needed.       |
-+----------------------------------------+-------------------------------------+
 | 104: ``!phase_b`` inverted in the load | Equivalent at the ports.            |
 | of ``u_window.previous_base``          | ``last_entry`` changes only at      |
 |                                        | phase A edges, so a load at the     |
@@ -1467,7 +1476,13 @@ control draw. The two survivors are given in the table below.
 The survivors of earlier draws are caught by the ``collisions``,
 ``reorder`` and ``aging`` runs (section 13.1). These were a stash bitmap bit, the length mask at
 window bit 99, the arming of the stash scanner, a data bit of the retransmit
-FIFO store, and the intake pop that loads the lookup stage's length.
+FIFO store, and the intake pop that loads the lookup stage's length. Bit 4
+of way 1's visit count, which survived the draw of ``283b099``, is now
+caught by the ``aging`` run. A stuck ``previous_valid`` in the window, which
+``slot_reuse`` had caught only through its random traffic, is caught by two
+fixed cases of the ``reorder`` run: a header refused as out of window, and
+an unmatched header on a live message's slot, each followed alone by a
+header whose placement depends on the window base.
 
 The testbench has these further gaps:
 
@@ -1476,7 +1491,17 @@ The testbench has these further gaps:
   is not seen.
 * The epoch pace check is only as tight as the EPOCH read, about 115
   cycles, and the scan pace of each way is not timed.
-* The round-robin order between the planes is not checked.
+* Some meetings of section 6 of the Interface are not aimed at: a
+  refusal in the cycle of a clearing STATUS write (behind a synchronizer),
+  an apply already in flight when a core reset falls, a counter read within
+  four cycles after a core reset ends, and a write during the transfer
+  after a reset. Reads and CONTROL or STATUS writes that must not wait
+  behind an apply are checked only while the core is in reset, since an
+  apply lasts a few cycles.
+* ``TIMEOUT`` 15 acting as 14 is not seen, since the model's lifetime bound
+  is one epoch looser.
+* A seed change whose folded value is zero for a way leaves that way's
+  slots unchanged, so ``seed_order`` checks the seeds on way 1 only.
 * A response header may wait with no other cause for as long as some insert
   has taken place in the last 16 cycles, whichever way it took.
 * Counter and message ID wrap, and the longest lifetime at the largest

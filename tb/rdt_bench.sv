@@ -172,6 +172,7 @@ package rdt_bench_pkg;
     longint      reserved_accepted;
     longint      reserved_requested;
     longint      done_seen;
+    longint      reads_at_reset;
 
     // edge of each done descriptor whose completion record has not left
     longint      done_edge [bit [30:0]];
@@ -454,6 +455,7 @@ package rdt_bench_pkg;
     endfunction
 
     function void apply_core_reset();
+      reads_at_reset = rd_accepted;
       model.core_reset(cycle);
       rd_flight.delete();
       plane_flight[0].delete();
@@ -961,6 +963,48 @@ package rdt_bench_pkg;
         bench_error($sformatf("register %02h (%s) read %08h, expected %08h", addr, what, data, expected));
     endtask
 
+    // A read of ID whose reg_req stays high for hold cycles after reg_ack.
+    // The block must start no second access until it has seen reg_req low.
+    task held_request(int hold);
+      int waited = 0;
+      int extra  = 0;
+      while (reg_lock)
+        @(posedge vif.cfg_clk);
+      reg_lock = 1;
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.reg_write = 1'b0;
+      vif.reg_addr  = ADDR_ID;
+      vif.reg_wdata = 32'h0;
+      vif.reg_req   = 1'b1;
+      #(cfg_period * 0.5);
+      while (vif.reg_ack !== 1'b1 && waited < reg_limit) begin
+        @(posedge vif.cfg_clk);
+        #(cfg_period * 0.75);
+        waited++;
+      end
+      if (vif.reg_ack !== 1'b1)
+        bench_error($sformatf("register access to %02h not answered in %0d cfg_clk cycles", ADDR_ID, reg_limit));
+      else if (vif.reg_rdata != ID_VALUE)
+        bench_error($sformatf("ID read %08h, expected %08h", vif.reg_rdata, ID_VALUE));
+
+      repeat (hold) begin
+        @(posedge vif.cfg_clk);
+        #(cfg_period * 0.75);
+        if (vif.reg_ack === 1'b1)
+          extra++;
+      end
+      if (extra != 0)
+        bench_error($sformatf("reg_ack in %0d of the %0d cycles that reg_req stayed high after the acknowledge",
+                              extra, hold));
+
+      @(posedge vif.cfg_clk);
+      #(cfg_period * 0.25);
+      vif.reg_req  = 1'b0;
+      vif.reg_addr = 8'h0;
+      reg_lock     = 0;
+    endtask
+
     function bit [31:0] config_word(config_t cfg, bit [7:0] addr);
       case (addr)
         ADDR_HASH_SEED0:        return {1'b0, cfg.seed[0]};
@@ -1299,6 +1343,13 @@ package rdt_bench_pkg;
       write_config(cfg, 1'b0);
       reg_write_word(ADDR_CONTROL, 32'h1);
       expect_register(ADDR_CONTROL, 32'h1, "apply pending while the core is in reset");
+
+      // writes with an apply pending in reset
+      reg_write_word(ADDR_CONTROL, 32'h0);
+      expect_register(ADDR_CONTROL, 32'h1, "apply pending after CONTROL written with bit 0 clear");
+      reg_write_word(ADDR_SPRAY_STRIDE, config_word(cfg, ADDR_SPRAY_STRIDE));
+      expect_register(ADDR_SPRAY_STRIDE, config_word(cfg, ADDR_SPRAY_STRIDE),
+                      "written with an apply pending in reset");
       reg_read_word(ADDR_STATUS, data);
       if ((data & (STATUS_CORE_RESET | STATUS_APPLY_BUSY)) != (STATUS_CORE_RESET | STATUS_APPLY_BUSY))
         bench_error($sformatf("STATUS %08h during core reset with an apply pending", data));
@@ -1644,7 +1695,58 @@ package rdt_bench_pkg;
         bench_error($sformatf("placement latency %0d cycles, limit 8", latency_max));
       if (model.count_done == 0 || model.count_reason[REASON_UNMATCHED] == 0)
         bench_error("latency run saw no completion or no unmatched header");
+
+      plane_turns(6, 1'b0);
+      plane_turns(6, 1'b1);
+      plane_turns(3, 1'b1);
       final_checks(0, 1);
+    endtask
+
+    // Both planes offer a run of headers from the same cycle, after one
+    // header of the other plane than lead has issued alone. Placement
+    // descriptors leave in issue order, so they must alternate between the
+    // planes, starting with lead.
+    task plane_turns(int per_plane, bit lead);
+      hdr_item sent [$];
+      hdr_item order [$];
+      hdr_item opener;
+      longint  start;
+      bit      expected;
+      int      wrong;
+
+      wait_drained(2000);
+      opener = queue_header(!lead, 11'(rng.range(0, 2047)), 20'hC0000, 0, 0);
+      wait_judged(opener, 200);
+      wait_drained(2000);
+
+      start = cycle + 4;
+      for (int n = 0; n < per_plane; n++)
+        for (int p = 0; p < 2; p++)
+          sent.push_back(queue_header(p[0], 11'(rng.range(0, 2047)), 20'hC0000 | 20'(n + 1), n % 4, start));
+      foreach (sent[i])
+        wait_judged(sent[i], 400);
+      if (!sent[0].accepted || !sent[1].accepted || sent[0].accept_cycle != sent[1].accept_cycle) begin
+        bench_error("setup: the first headers of the two planes were not accepted in the same cycle");
+        return;
+      end
+
+      // transfer order
+      foreach (sent[i]) begin
+        int at = 0;
+        while (at < order.size() && order[at].judge_cycle < sent[i].judge_cycle)
+          at++;
+        order.insert(at, sent[i]);
+      end
+      expected = lead;
+      wrong    = -1;
+      foreach (order[i]) begin
+        if (wrong < 0 && order[i].plane != expected)
+          wrong = i;
+        expected = !expected;
+      end
+      if (wrong >= 0)
+        bench_error($sformatf("placement descriptor %0d of %0d with both planes waiting came from plane %0d; plane %0d issued last before the run",
+                              wrong, order.size(), order[wrong].plane, !lead));
     endtask
 
     // ==========================================================================
@@ -1659,6 +1761,7 @@ package rdt_bench_pkg;
       int          lengths [$] = '{1, 2, 7, 8, 9, 16, 17, 100, 129, 200, 1024};
       int          prefix;
       int          holes;
+      int          added;
       start_run(500, 3, 64, 0);
 
       for (int i = 0; i < 9; i++)
@@ -1746,13 +1849,101 @@ package rdt_bench_pkg;
         hole_completion(length, 0, rng.range(1, length - 1));
       end
       holes = 7;
+      refused_window_base(added);
 
       final_checks(1, 1);
       for (int r = 0; r <= 5; r++)
         if (model.count_reason[r] == 0)
           bench_error($sformatf("reorder run produced no %s descriptor", reason_name(3'(r))));
-      if (model.count_done != lengths.size() + holes)
-        bench_error($sformatf("%0d completions for %0d messages", model.count_done, lengths.size() + holes));
+      if (model.count_done != lengths.size() + holes + added)
+        bench_error($sformatf("%0d completions for %0d messages", model.count_done, lengths.size() + holes + added));
+    endtask
+
+    // A header that is not placed changes no window base. That holds when
+    // its bit would have filled the first group, and when it is unmatched
+    // and its key has the way-0 index of a live message. The header after
+    // each comes alone, after a gap with no other header.
+    task refused_window_base(output int opened);
+      rdt_message extras [$];
+      rdt_message msg;
+      rdt_message slider;
+      rdt_message target;
+      hdr_item    item;
+      hdr_item    slide;
+      hdr_item    stray;
+      bit [30:0]  stray_key;
+      bit         found;
+      int         dest;
+
+      opened = 0;
+
+      // refused segment 135, then segment 7
+      open_one(rng.range(0, 2047), 200, msg);
+      opened++;
+      for (int s = 0; s < 7; s++)
+        void'(send_segment(1'b0, msg, s, 0));
+      wait_drained(1000);
+      item = send_segment(1'b0, msg, 135, 0);
+      wait_judged(item, 200);
+      expect_reason(item, REASON_OUT_OF_WINDOW, "segment 135 with segments 0 to 6 placed");
+      wait_cycles(8);
+
+      item = send_segment(1'b0, msg, 7, 0);
+      wait_judged(item, 200);
+      expect_reason(item, REASON_PLACE, "segment 7 after segment 135 was out of window");
+      item = send_segment(1'b0, msg, 135, 0);
+      wait_judged(item, 200);
+      expect_reason(item, REASON_PLACE, "segment 135 with the window from segment 8");
+
+      for (int s = 8; s < 200; s++)
+        if (s != 135) begin
+          void'(send_segment(s[0], msg, s, 0));
+          keep_planes_below(6);
+        end
+      wait_drained(2000);
+
+      // unmatched key on a live slot
+      align_start_way(0, -1, -1, extras);
+      dest = dest_into(0, -1, -1);
+      if (dest < 0) begin
+        bench_error("setup: no key for a free way-0 slot");
+        opened += extras.size();
+        finish_extras(extras);
+        return;
+      end
+      open_one(dest, 4, target);
+      open_one(rng.range(0, 2047), 9, slider);
+      opened += 2;
+      if (!target.located || target.stash_entry >= 0 || target.way != 0)
+        bench_error($sformatf("setup: %s is not in way 0", target.name()));
+
+      found = 0;
+      for (int j = 0; j < 16 * 2048 && !found; j++) begin
+        stray_key = {20'hD0000 | 20'(j / 2048), 11'(j % 2048)};
+        found     = !model.live.exists(stray_key) && model.candidate(stray_key, 0) == target.index;
+      end
+      if (!found)
+        bench_error($sformatf("setup: no unmatched key for way 0 index %0d", target.index));
+
+      for (int s = 0; s < 7; s++)
+        void'(send_segment(1'b0, slider, s, 0));
+      wait_drained(1000);
+      slide = send_segment(1'b0, slider, 7, 0);
+      stray = queue_header(1'b0, stray_key[10:0], stray_key[30:11], 0, 0);
+      wait_judged(stray, 200);
+      expect_reason(slide, REASON_PLACE, "segment 7 that slides the window");
+      expect_reason(stray, REASON_UNMATCHED, "header with no live message");
+      wait_cycles(8);
+
+      item = send_segment(1'b0, target, 0, 0);
+      wait_judged(item, 200);
+      expect_reason(item, REASON_PLACE, "segment 0 in the way-0 slot of the unmatched header");
+
+      finish_in_order(target, 1, 1'b1);
+      void'(send_segment(1'b0, slider, 8, 0));
+      opened += extras.size();
+      finish_extras(extras);
+      wait_drained(2000);
     endtask
 
     // A message whose window starts at prefix gets every segment but the
@@ -3055,8 +3246,9 @@ package rdt_bench_pkg;
       traffic_off();
       wait_drained(4000);
 
-      // retransmit record held across epochs
-      apply_config(run_config(300, 1, 1), refused);
+      // retransmit record held across epochs, with TIMEOUT and
+      // SCAN_INTERVAL at 0, which act as 1
+      apply_config(run_config(300, 0, 0), refused);
       model.settle_apply();
       epoch_poll_on = 1;
       wait_cycles(200);
@@ -3090,9 +3282,22 @@ package rdt_bench_pkg;
     // Run 8: core reset alone
     // ==========================================================================
 
-    task core_reset_mid_traffic(longint quiet);
+    // Headers taken on both planes at edge R3 issue plane 0 first
+    task plane_zero_first(hdr_item first [2]);
+      foreach (first[p])
+        wait_judged(first[p], 200);
+      if (first[0].judged && first[1].judged && first[1].judge_cycle < first[0].judge_cycle)
+        bench_error($sformatf("plane 1 header issued before the plane 0 header taken in the same cycle after a core reset (descriptors at cycles %0d and %0d)",
+                              first[1].judge_cycle, first[0].judge_cycle));
+    endtask
+
+    task core_reset_mid_traffic(longint quiet, int race);
       bit [31:0] data;
+      bit [31:0] status;
       longint    release_cycle;
+      longint    reads_low;
+      longint    start;
+      longint    finish;
       hdr_item   first [2];
 
       // back-pressure so that valids are held at the reset
@@ -3118,7 +3323,24 @@ package rdt_bench_pkg;
       rd_source    = 0;
       plane_source = 2;
       plane_rate   = 100;
-      request_core_reset();
+
+      // A READS read that meets the fall returns either the count from
+      // before the reset or zero with ZERO_READ set
+      reads_low = rd_accepted;
+      fork
+        reg_access(1'b0, ADDR_READS, 32'h0, data, start, finish);
+        begin
+          wait_cycles(race);
+          request_core_reset();
+        end
+      join
+      reg_read_word(ADDR_STATUS, status);
+      if (status[4] ? data != 0 : (longint'(data) < reads_low || longint'(data) > reads_at_reset))
+        bench_error($sformatf("READS read %0d across the core reset with ZERO_READ %0d, expected zero with ZERO_READ or %0d to %0d",
+                              data, status[4], reads_low, reads_at_reset));
+      $display("NOTE cycle %0d: READS read across the core reset returned %0d with ZERO_READ %0d", cycle, data,
+               status[4]);
+      reg_write_word(ADDR_STATUS, STATUS_ZERO_READ);
       plc_ready_pct = 100;
       cpl_ready_pct = 100;
       req_ready_pct = 100;
@@ -3154,6 +3376,17 @@ package rdt_bench_pkg;
         if (!first[p].accepted || first[p].accept_cycle != release_cycle + 3)
           bench_error($sformatf("plane %0d header not accepted in the first cycle after the reset ended (cycle %0d, accepted %0d at %0d)",
                                 p, release_cycle + 3, first[p].accepted, first[p].accept_cycle));
+      plane_zero_first(first);
+
+      // counters are read normally while the core clears its memories
+      wait_cycles(100);
+      check_counter(ADDR_RESPONSES, 0);
+      reg_read_word(ADDR_STATUS, data);
+      if (!data[0] || data[4])
+        bench_error($sformatf("STATUS %08h after a counter read during the clear, expected CORE_RESET set and ZERO_READ clear",
+                              data));
+      if (cycle >= release_cycle + CLEAR_CYCLES)
+        bench_error("setup: the counter read during the clear ended after the clear");
 
       // late responses through the clear and the quiet period; intake stays closed
       rd_source  = 1;
@@ -3179,12 +3412,13 @@ package rdt_bench_pkg;
     endtask
 
     task run_core_reset();
-      config_t cfg;
-      bit      refused;
+      config_t         cfg;
+      bit              refused;
+      bit [3:0][30:0]  previous;
       start_run(1200, 2, 1, 0);
 
       // first reset after two applies
-      core_reset_mid_traffic(quiet_shortest(reg_file));
+      core_reset_mid_traffic(quiet_shortest(reg_file), 30);
       check_counter(ADDR_READS, 0);
       check_counter(ADDR_UNMATCHED, 0);
 
@@ -3197,9 +3431,103 @@ package rdt_bench_pkg;
       apply_config(cfg, refused);
       if (refused)
         bench_error("apply with unchanged seeds refused");
-      core_reset_mid_traffic(quiet_shortest(reg_file));
+      core_reset_mid_traffic(quiet_shortest(reg_file), 44);
       traffic_off();
       final_checks(0, 0);
+
+      // Third reset, with new seeds, spray stride and aging settings written
+      // and not applied while the core is in reset. The core must take them
+      // with the configuration that it asks for after the reset.
+      complete_all_open();
+      wait_drained(8000);
+      previous = model.live_cfg.seed;
+      request_core_reset();
+      repeat (6)
+        @(posedge vif.cfg_clk);
+      cfg = run_config(500, 1, 1);
+      cfg.spray_stride = 19'h6_1C2D;
+      for (int w = 0; w < NUM_WAYS; w++)
+        cfg.seed[w] = cfg.seed[w] ^ 31'h0000_0080;
+      write_config(cfg, 1'b1);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL with seeds written during a core reset");
+      wait_cycles(40);
+      request_core_release();
+      wait_intake_open();
+      if (!intake_opened)
+        abort_run("intake never opened after the reset with new seeds");
+      seed_order(0, previous);
+      complete_all_open();
+      final_checks(1, 1);
+    endtask
+
+    // The seeds show at the ports only through slot positions, because an
+    // index is linear in the key XOR its seed, and collisions do not depend
+    // on the seeds at all. Two one-segment messages are placed in one way in
+    // one epoch, in slots whose order the live seeds and the previous ones
+    // reverse. Each pass starts at slot 0 after an advance while the pass is
+    // longer than the epoch timer, so with TIMEOUT at 1 their retransmit
+    // records leave in the order of their slots under the seeds in force.
+    task seed_order(int way, bit [3:0][30:0] previous);
+      rdt_message extras [$];
+      rdt_message pair [$];
+      rdt_message early;
+      rdt_message late;
+      int         dests [$];
+      int         now_index [$];
+      int         then_index [$];
+      int         early_dest = -1;
+      int         late_dest  = -1;
+      int         first      = rng.range(0, 2047);
+      bit [31:0]  epoch_then;
+      bit [31:0]  epoch_now;
+
+      // pairs above the first 32 slots, which a pass may have left behind
+      for (int j = 0; j < 2048 && dests.size() < 256; j++) begin
+        int        dest = (first + j) % 2048;
+        bit [30:0] key  = next_key(dest);
+        if (dest_free(dest) && model.slot_free(key, way) && model.candidate(key, way) >= 32 &&
+            hash_index(key, previous[way], way) >= 32) begin
+          dests.push_back(dest);
+          now_index.push_back(model.candidate(key, way));
+          then_index.push_back(hash_index(key, previous[way], way));
+        end
+      end
+      foreach (dests[m])
+        foreach (dests[n])
+          if (early_dest < 0 && now_index[m] < now_index[n] && then_index[m] > then_index[n]) begin
+            early_dest = dests[m];
+            late_dest  = dests[n];
+          end
+      if (early_dest < 0) begin
+        bench_error($sformatf("setup: no pair of keys whose way-%0d order the seeds reverse", way));
+        return;
+      end
+
+      // inserts just after an advance, so both take the same stamp
+      reg_read_word(ADDR_EPOCH, epoch_then);
+      do
+        reg_read_word(ADDR_EPOCH, epoch_now);
+      while (epoch_now == epoch_then && cycle < cycle_limit);
+      align_start_way(way, -1, -1, extras);
+      open_one(early_dest, 1, early);
+      align_start_way(way, way, model.candidate(next_key(late_dest), way), extras);
+      open_one(late_dest, 1, late);
+      reg_read_word(ADDR_EPOCH, epoch_then);
+      if (epoch_then != epoch_now)
+        bench_error($sformatf("setup: the epoch moved from %0d to %0d during the inserts", epoch_now, epoch_then));
+      if (early.way != way || late.way != way)
+        bench_error($sformatf("setup: %s went to way %0d and %s to way %0d, wanted way %0d", early.name(), early.way,
+                              late.name(), late.way, way));
+
+      pair.push_back(early);
+      pair.push_back(late);
+      wait_all_evicted(pair, 8000);
+      if (early.rtx_seen && late.rtx_seen && late.rtx_cycle < early.rtx_cycle)
+        bench_error($sformatf("retransmit record of %s (way %0d index %0d) left before that of %s (index %0d), so the seeds in force are not the ones written",
+                              late.name(), way, late.index, early.name(), early.index));
+      foreach (extras[i])
+        if (model.is_open(extras[i].dest, extras[i].msg_id))
+          finish_in_order(extras[i], 0, i[0]);
     endtask
 
     // ==========================================================================
@@ -3269,6 +3597,10 @@ package rdt_bench_pkg;
       expect_register(ADDR_CONTROL, 32'h0, "CONTROL after the register reset");
       wait_cycles(400);
 
+      apply_against_reset(1);
+      apply_against_reset(4);
+      apply_against_reset(7);
+
       // the configuration path still works
       cfg = reg_file;
       cfg.spray_stride = 19'h6_AAAB;
@@ -3278,13 +3610,63 @@ package rdt_bench_pkg;
       final_checks(0, 0);
     endtask
 
+    // An apply of a new spray stride meets a register reset that falls race
+    // cfg_clk cycles after the CONTROL write starts. The apply may take
+    // effect or be dropped, and the reloaded SPRAY_STRIDE must show which.
+    // The model then holds every later request header to that stride.
+    task apply_against_reset(int race);
+      config_t   cfg = reg_file;
+      config_t   old_cfg = reg_file;
+      bit [31:0] data;
+      int        polls = 0;
+
+      cfg.spray_stride = reg_file.spray_stride ^ 19'h2_5A5A;
+      write_config(cfg, 1'b1);
+      model.apply_started(cfg, cycle);
+      apply_active = 1;
+      fork
+        reg_write_word(ADDR_CONTROL, 32'h1);
+        begin
+          repeat (race)
+            @(posedge vif.cfg_clk);
+          cfg_reset_pulse(5);
+        end
+      join
+      do begin
+        reg_read_word(ADDR_CONTROL, data);
+        polls++;
+      end while (data[0] && polls < 400);
+      if (data[0])
+        bench_error("CONTROL.APPLY still set after 400 polls following a register reset");
+
+      reg_read_word(ADDR_SPRAY_STRIDE, data);
+      if (data == config_word(cfg, ADDR_SPRAY_STRIDE)) begin
+        model.apply_answered(1'b0, cycle);
+        model.settle_apply();
+        reg_file = cfg;
+      end
+      else if (data == config_word(old_cfg, ADDR_SPRAY_STRIDE)) begin
+        model.apply_answered(1'b1, cycle);
+        reg_file = old_cfg;
+      end
+      else
+        bench_error($sformatf("SPRAY_STRIDE read %08h after an apply met a register reset, neither %08h nor %08h", data,
+                              config_word(old_cfg, ADDR_SPRAY_STRIDE), config_word(cfg, ADDR_SPRAY_STRIDE)));
+      apply_active = 0;
+      expect_config(reg_file, "reloaded after an apply met a register reset");
+      $display("NOTE cycle %0d: apply against a register reset %0d cycles after the CONTROL write, stride %05h in force",
+               cycle, race, reg_file.spray_stride);
+      wait_cycles(400);
+    endtask
+
     // ==========================================================================
     // Run 10: register map and applies
     // ==========================================================================
 
     task run_register_map();
-      config_t   cfg;
-      bit        refused;
+      config_t        cfg;
+      bit             refused;
+      bit [3:0][30:0] previous;
       bit [31:0] data;
       rd_item    items [$];
       start_run(500, 3, 64, 1);
@@ -3292,6 +3674,18 @@ package rdt_bench_pkg;
       traffic_on(0, 60, 60);
       wait_cycles(600);
       check_all_counters(0);
+
+      // writes to counters under traffic have no effect
+      reg_write_word(ADDR_READS, 32'h8000_0000);
+      reg_write_word(ADDR_PLACED, 32'h8000_0000);
+      reg_write_word(ADDR_EPOCH, 32'h0000_000F);
+      check_counter(ADDR_READS, 0);
+      check_counter(ADDR_PLACED, 0);
+      check_counter(ADDR_EPOCH, 0);
+
+      // reg_req held high after reg_ack
+      held_request(6);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a held request");
 
       // unchanged seeds under traffic take effect at once
       cfg = reg_file;
@@ -3327,10 +3721,18 @@ package rdt_bench_pkg;
       traffic_off();
       complete_all_open();
       wait_drained(6000);
+      previous = model.live_cfg.seed;
       apply_config(cfg, refused);
       if (refused)
         bench_error("apply with changed seeds refused with no message open");
       new_hash_check();
+
+      // the new seed in force, seen through the scan order of way 1
+      apply_config(run_config(500, 1, 1), refused);
+      model.settle_apply();
+      seed_order(1, previous);
+      apply_config(run_config(500, 3, 64), refused);
+      model.settle_apply();
 
       // seed change racing a descriptor
       for (int trial = 0; trial < 4; trial++) begin
@@ -3385,8 +3787,9 @@ package rdt_bench_pkg;
       return 0;
     endfunction
 
-    // Four messages placed in the four candidates of one key under the new
-    // seeds push that key into the stash
+    // Four messages placed in the four candidates of one key push that key
+    // into the stash. Collisions are the same under any seeds, so only
+    // seed_order shows which seeds are in force.
     task new_hash_check();
       bit [30:0] target;
       int        target_dest;
@@ -3452,22 +3855,35 @@ package rdt_bench_pkg;
       if (placements_seen != placements_before || completions_seen + retransmits_seen + requests_seen != records_before)
         bench_error("output transfers while both planes and the scheduler were idle");
       check_counter(ADDR_EPOCH, 0);
-      epoch_pace();
+      epoch_pace(1, 8);
+
+      // faster paces with the table empty, so that nothing expires
       complete_all_open();
+      wait_drained(4000);
+      epoch_pace(1, 2);
+      epoch_pace(0, 0);
       final_checks(1, 0);
     endtask
 
     // Epoch pace. In a quiet block with EPOCH_LENGTH at 1 the epoch waits
-    // only for the scan, so it advances once in every pass of
-    // 512 x SCAN_INTERVAL cycles. Each advance is placed between two EPOCH
-    // reads, and every span from one advance to the next must admit exactly
-    // one pass. The first advance after the apply ends a pass begun at the
-    // old pace and only opens the measurement.
-    localparam int PACE_INTERVAL = 8;
-    localparam int PACE_SPANS    = 4;
+    // only for the scan, so it advances once in every pass of 256 slots.
+    // Each advance is placed between two EPOCH reads, and every span from
+    // one advance to the next must admit exactly one pass. The first advance
+    // after the apply ends a pass begun at the old pace and only opens the
+    // measurement. A register value of 0 acts as 1 for both settings.
+    localparam int PACE_SPANS = 4;
 
-    task epoch_pace();
-      longint    pass = 512 * PACE_INTERVAL;
+    function longint pass_cycles(int scan_interval);
+      int interval = effective_scan_interval(7'(scan_interval));
+      if (interval == 1)
+        return 1536;
+      if (interval == 2)
+        return 2048;
+      return 512 * interval;
+    endfunction
+
+    task epoch_pace(int epoch_length, int scan_interval);
+      longint    pass = pass_cycles(scan_interval);
       longint    deadline;
       longint    start;
       longint    finish;
@@ -3480,7 +3896,7 @@ package rdt_bench_pkg;
       bit [3:0]  last_value;
       bit        refused;
 
-      apply_config(run_config(1, 14, PACE_INTERVAL), refused);
+      apply_config(run_config(epoch_length, 14, scan_interval), refused);
       model.settle_apply();
       if (refused)
         bench_error("apply with unchanged seeds refused");
@@ -3505,7 +3921,7 @@ package rdt_bench_pkg;
       end
       if (advance_low.size() <= PACE_SPANS)
         bench_error($sformatf("only %0d epoch advances in %0d cycles at SCAN_INTERVAL %0d", advance_low.size(),
-                              (PACE_SPANS + 3) * pass, PACE_INTERVAL));
+                              (PACE_SPANS + 3) * pass, scan_interval));
 
       for (int i = 1; i < advance_low.size(); i++) begin
         longint shortest = advance_low[i] - advance_high[i - 1];
@@ -4419,6 +4835,7 @@ package rdt_bench_pkg;
         if (!first[p].accepted || first[p].accept_cycle != release_cycle + 3)
           bench_error($sformatf("plane %0d header not accepted at edge R3 (cycle %0d, accepted %0d at %0d)", p,
                                 release_cycle + 3, first[p].accepted, first[p].accept_cycle));
+      plane_zero_first(first);
 
       // A read to the same destination waits through the clear and the
       // quiet period, while late responses from before the reset are
