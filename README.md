@@ -9,101 +9,101 @@ engine, and completions and retransmit requests go back to the scheduler. The
 block is flat, with nine SRAM macros, and is implemented on ASAP7 with a
 restricted cell list at 800 MHz.
 
-<img src="runs/r14_routed_small.png" alt="Routed design, run r14" width="300">
+<img src="runs/r15_routed_small.png" alt="Routed design, run r15" width="300">
 
-The picture is the routed design of run r14: ways on the west edge, the two window pairs as columns with
-the update logic between them, the context table in the north-east corner.
+The picture is the routed design of run r15 before its ECO: ways on the west
+edge, the two window pairs as columns with the update logic between them,
+the context table in the north-east corner.
 
 ## State
 
-The design is **not signed off against every target**: idle power misses its 15%. The RTL is frozen at commit `5cab07f`
-(specification, section 13.5) with the outline fixed at 158.220 x
-237.330 um. Every stage of `make signoff` runs at one pinned thread count
-(12), and `make signoff` refuses another.
+The design is **not signed off and not released**: no `make signoff` run
+has yet passed every check, and release 1.0 has not been made. The RTL is
+frozen at commit `5cab07f` (specification, section 13.5) with the outline
+fixed at 158.220 x 237.330 um. Every stage of `make signoff` runs at one
+pinned thread count (12), and `make signoff` refuses another.
 
-Every register and macro clock passes exactly one clock gate (specification,
-section 8.1). The part of the tree ahead of the gates runs while the block
-is idle, so from `bbed9ca` it is built on `BUFx6f` with the gates clustered
-eight to a tree buffer, and each SRAM clock is hung on the tap that brings
-its lead nearest 40 ps, tried in place. The idle-power check builds again on
-netlists with cloned gates since the bench's clocks run in processes of
-their own (`1504613`).
+Run r15 is `make signoff` in a fresh clone of `5293bbb`
+(`runs/r15_balanced_tree.rst`), the first run of the tree with 64 registers
+a gate (310 gates) and register arrivals balanced about their mean. Its
+clock tree stage repeated the trial on r14's placement exactly. It routed
+to 0 markers in five passes, and on the routed database the flow's clock
+report reads core_clk insertion 315.8 ps and skew 76.4 ps, with every macro
+lead between 32.7 and 44.8 ps; setup is +5.3 ps. The ECO's hold pass, with
+the fast corner alone as sign-off reads it, found `u_match.tail[81]_reg/D`
+at -0.5 ps and inserted 6 hold buffers, so the ECO routes: its detailed
+route runs over the whole design (first pass 44 minutes, 1,153 violations
+on a database that was clean). The run's later steps (final stage, project
+checks, views, `signoff run`) had not finished when this README was
+written; the record says how far it got.
 
-Run r14 is `make signoff` in a fresh clone (`runs/r14_power_tree.rst`).
-Every stage up to detailed route ran at `bbed9ca`; the ECO stopped on a
-fault of its own there, and the ECO and every later step ran at `c0cd65f`,
-which is `bbed9ca` with the ECO fix alone (branch `r14-eco`). It routed to
-0 markers in seven passes. On the routed database the clock check passes:
-core_clk insertion 303.0 ps and skew 74.2 ps against 350 and 80 ps, every
-macro lead between 26.9 and 45.6 ps, inside 40 +/- 20 ps. The 30% slew
-margin at global route left no slew violation after routing, so the ECO
-closed setup with three threshold swaps (-13.4 to +5.9 ps) and routed
-nothing; hold is +4.5 ps at FF. Reset simulation, gated-flop share, the
-clock check, scan shift and the floorplan rules pass; idle power fails.
-`signoff run` passed 27 checks (electrical, slack, lvs, drc, ir and
-gatesim among them) and failed goals only because `signoff/pending` still
-held r13's die-area row, whose goal now passes (37,550 um2 against 37,551);
-the row is removed (`runs/r14_signoff_summary.txt`). `signoff run` on the
-same build with that row taken out printed SIGNOFF PASS (29 passed;
-`runs/r14_signoff_rerun.txt`). That verdict is from a second `signoff run`,
-not from `make signoff` itself, and idle power still misses its target.
+Closed so far:
 
-Idle power is the open conflict of this structure. On r14's routed
-netlist it measures 17.55% of full-load cell power against 15% (`make
-idle-power`, TT, with the SPEF). The head of `main` clones gates to 64
-registers instead of 32 (310 gates instead of 521) and balances the
-register arrivals about their mean; a trial build on r14's placement
-measured 14.71% with 335.3 ps of insertion and 74.2 ps of skew at the tree
-stage, and 343.9 ps and 80.7 ps at global route. That tree has not been
-detail-routed or signed off.
+* clock structure: one gate on each clock path, the tree ahead of the gates
+  on `BUFx6f`, macro leads set in place; the routed clock passes the clock
+  check in r14 (303.0 ps, 74.2 ps) and reads 315.8 ps and 76.4 ps in r15;
+* data slew: no violation after routing in r14 or r15 (30% margin at
+  global route);
+* repeatability: the clock tree stage writes byte-identical databases at a
+  fixed thread count, and r15's tree stage matched the trial of the
+  previous session;
+* views: the Liberty models now take every arc value from the block's own
+  derated timing and pass the readback check on r14's views (largest
+  difference 7.1 ps at SS, 2.9 ps at FF, against 10 ps); `make signoff`
+  runs the check;
+* interface: every port and register and the meetings of requests on one
+  resource are specified, and the bench checks them where they can be
+  aimed at (interface, section 6; specification, section 13.6);
+* integration notes: pin table, budgets and their relation to the SDC and
+  models, resets, scan chains, power grid, bumps and IR share, estimates.
 
-The hand-off views have a readback check (`make view-check`), which
-`make signoff` now runs after `make views`. The Liberty models take their
-structure from `write_timing_model` and every setup, hold and
-clock-to-output value from the block's own derated timing at the corner
-(integration notes, section 7). Built so from r14's routed database, both
-models pass the check: the top's port slacks lie within -2.9 to +7.1 ps of
-the block's, against a tolerance of 10 ps. Before, the models were
-optimistic by up to 230 ps at the reset inputs at SS and 129 ps of hold at
-outputs at FF.
+Open (`signoff/pending` and the records):
 
-The clock tree stage now repeats exactly: two runs at 12 threads and one at
-6 threads from r14's placed database wrote byte-identical databases.
-CI passes in fresh clones of `bbed9ca`, `f0c0898` and `5b1b48a` (3 of 3 each); the commits after `5b1b48a` change documents and run records only. `make
-model` on the frozen RTL repeats the recorded model results (specification,
-section 13.4).
+* idle power: 17.55% on r14's routed netlist against 15%; r15's tree
+  measured 14.71% at the tree stage, and its routed figure comes from r15's
+  checks;
+* ECO route: a routing ECO reroutes the whole design; r15 is the first run
+  in which it runs to its end inside `make signoff`;
+* the gate-enable setup paths of DR-32 are met but remain the worst paths;
+* release 1.0: a clean clone of the release commit through `make signoff`
+  and `signoff run --release`.
 
-The figures below come from the runs that they name.
+The figures below come from the runs that they name. r15's figures are
+from its routed database before the ECO unless said otherwise.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.9 ps after the ECO's threshold swaps (-13.4 ps routed, at a gate enable) | r14, `signoff` slack | met |
-| Hold at FF | 8 ps uncertainty | +4.5 ps | r14, `signoff` slack | met |
-| Clock insertion, skew | 350 ps, 80 ps | 303.0 ps, 74.2 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r14, `make clock-check` on the routed database | met |
-| Macro clock lead | 40 +/- 20 ps | 26.9 ps (way 1) to 45.6 ps (way 0); r13 had 15.0 ps | r14, `make clock-check` | met |
-| Clock slew at TT | 60 ps | within the limit (`signoff` clocks passes) | r14, `signoff` | met |
-| Data slew at SS (Liberty) | 320 ps | no violation after routing (25 nets buffered at a 30% margin at global route); r13 had 4 nets over at 10% | r14 ECO, flow timing | met, not signed off |
-| cfg_clk, scan shift | 10 ns | cfg_clk insertion 165.2 ps, skew 18.5 ps routed | r14 | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.3 ps routed (flow timing); r14 +5.9 ps after its ECO | r15, r14 `signoff` slack | met in r14; r15 open |
+| Hold at FF | 8 ps uncertainty | -0.5 ps at `u_match.tail[81]_reg/D` with the fast corner alone, repaired by r15's ECO (6 buffers); r14 +4.5 ps | r15 ECO, r14 `signoff` | met in r14; r15 open |
+| Clock insertion, skew | 350 ps, 80 ps | 315.8 ps, 76.4 ps routed (flow clock report); r14 303.0 ps, 74.2 ps by `make clock-check` | r15, r14 | met in r14 |
+| Macro clock lead | 40 +/- 20 ps | 32.7 to 44.8 ps routed; r14 26.9 to 45.6 ps | r15, r14 | met in r14 |
+| Clock slew at TT | 60 ps | within the limit (`signoff` clocks passes) | r14 | met |
+| Data slew at SS (Liberty) | 320 ps | no violation after routing (69 buffers on 35 nets at global route, 30% margin) | r15, r14 | met |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 149.5 ps, skew 13.9 ps routed | r15 | met |
 | Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r14, `signoff` | met |
-| Response rate | 2.0 cycles per header | 2.000 | bench `workload` at `5cab07f` | met |
-| Read rate | 2.0 cycles per read | 2.000 | bench `workload` at `5cab07f` | met |
-| Header to placement latency | 8 cycles | 8 | bench `latency` at `5cab07f` | met |
+| Response rate | 2.0 cycles per header | 2.000 | bench `workload` | met |
+| Read rate | 2.0 cycles per read | 2.000 | bench `workload` | met |
+| Header to placement latency | 8 cycles | 8 | bench `latency` | met |
 | Flops behind clock gates | 90% | 99.21% | `make gating-share`, r14 routed | met |
-| Idle standard-cell power | 15% of full load | 17.55% routed (2.066 of 11.773 mW); 14.71% with the head's tree in a tree-stage trial; r11 measured 11.67% with two gate levels | `make idle-power`, r14 routed; trial | missed |
-| SLVT share | 32% of instances | 8.04% of 52,485 logic instances | cell audit of the routed database, r14 | met |
-| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit of the routed database, r14 | met |
-| Static IR drop | 3% per rail | `signoff` ir passes (r11: 1.80% VDD, 1.70% VSS) | `signoff` ir, r14 | met |
+| Idle standard-cell power | 15% of full load | 14.71% at r15's tree stage (same tree as the trial); r14 routed 17.55% | trial on r14's placement; `make idle-power`, r14 routed | open |
+| SLVT share | 32% of instances | 8.04% of 52,485 logic instances | cell audit, r14 routed | met |
+| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit, r14 routed | met |
+| Static IR drop | 3% per rail | 1.82% on the worse rail | `signoff` ir, r14 | met |
 | Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r14, `signoff` goals | met |
 | Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 52,485 logic instances routed | r14 cell audit | 0.3% over the planned size |
-| Routing, DRC | no marker | 0 router markers after 7 passes; `signoff` drc and lvs pass | r14 | met |
+| Routing, DRC | no marker | 0 router markers after 5 passes; r14 `signoff` drc and lvs pass | r15, r14 | met in r14 |
 | Four-state reset, control outputs | no unknown | none | `make reset-sim`, r14 | met |
 | Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r14 routed | met |
+| View readback | 10 ps | 7.1 ps at SS, 2.9 ps at FF, on r14's views with the models of `34c92ae` | `make view-check` scripts on r14's database | met |
 | Full-load power | | 41.78 mW on the workload at TT | `signoff` power, r14 | figure |
 
 The open items are listed in `signoff/pending`. The run records say what
-was run on which database. The last sign-off summary is r14's
+was run on which database. The last complete sign-off summary is r14's
 (`runs/r14_signoff_summary.txt`, with `runs/r14_checks.txt` and the
-recorded figures in `runs/signoff.csv`).
+recorded figures in `runs/signoff.csv`). CI passes in a fresh clone of
+`e0cfcb0` (1,083 s); the commits after it change documents and run records
+only. `make model` on the frozen RTL repeats the recorded model results
+(specification, section 13.4).
 
 ## Layout of the repository
 
