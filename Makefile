@@ -203,7 +203,7 @@ $(BUILD)/eco.stamp: $(BUILD)/5_route.odb flow/eco.tcl flow/routed.tcl $(OPENROAD
 
 # Setup with both corners, then hold with the fast corner alone
 $(BUILD)/5_eco.odb: $(BUILD)/eco.stamp
-	rm -f $(BUILD)/5_eco_setup_drc.rpt $(BUILD)/5_eco_drc.rpt
+	rm -f $(BUILD)/5_eco_setup_drc.rpt $(BUILD)/5_eco_drc.rpt $(BUILD)/5_eco_setup_hold_swap.txt
 	$(call TIMED,5_eco_setup) env ECO_PASS=setup $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_setup.log 2>&1 \
 	    || { tail -30 $(BUILD)/5_eco_setup.log; exit 1; }
 	@cat $(BUILD)/5_eco_setup_summary.txt

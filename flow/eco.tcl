@@ -24,6 +24,11 @@ source flow/common.tcl
 set eco_setup_margin 2.0
 # Detailed route runs at most this many times, each after DRT-1231
 set eco_route_attempts 4
+# A hold miss is tried first with swaps to a slower threshold, which keep
+# every wire. The hold pass cannot see setup at the slow corner, so it swaps
+# only cells whose setup slack there, read by the setup pass, is at least
+# this large, each cell once.
+set eco_swap_setup_floor 100.0
 
 set pass $::env(ECO_PASS)
 if {$pass eq "setup"} {
@@ -38,6 +43,8 @@ if {$pass eq "setup"} {
     error "ECO_PASS must be setup or hold, not $pass"
 }
 set prefix $output
+# Written by the setup pass, read by the hold pass
+set hold_swap_list $build_dir/5_eco_setup_hold_swap.txt
 
 # The constraints are read after the parasitics, as sign-off reads them,
 # since the port delays' reference register is chosen from the clock
@@ -127,6 +134,105 @@ proc faster_flavours {master} {
         }
     }
     return $found
+}
+
+# Slower flavours of a cell that are on the cell list, nearest first
+proc slower_flavours {master} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
+        return {}
+    }
+    set found {}
+    foreach slower [dict get {SL {L R} L {R} R {}} $vt] {
+        set candidate [[ord::get_db] findMaster ${base}_ASAP7_75t_$slower]
+        if {$candidate ne "NULL" && [same_footprint [$master getName] [$candidate getName]]} {
+            lappend found $candidate
+        }
+    }
+    return $found
+}
+
+# Cells that a hold swap may slow: combinational, with a slower flavour, and
+# with at least floor ps of setup slack at the slow corner on every output
+proc hold_swap_cells {floor} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || ![llength [slower_flavours $master]]} {
+            continue
+        }
+        set worst Inf
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set slack [get_property [get_pins [$iterm getName /]] slack_max]
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+        if {$worst >= $floor} {
+            lappend cells [$inst getName]
+        }
+    }
+    return $cells
+}
+
+# Greedy swaps to a slower threshold on the data paths of the failing hold
+# checks at the fast corner. A swap stays when it raises the total negative
+# hold slack without lowering the worst; each cell of the allowed set is
+# swapped at most once. Returns the number of cells swapped.
+proc vt_hold_repair {target allowed {rounds 5} {paths 50}} {
+    set swapped [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {[sta::worst_slack -min -corner fast] >= $target} {
+            break
+        }
+        # Cells read from the paths before any swap, as in vt_swap_repair
+        set cells {}
+        foreach path_end [find_timing_paths -path_delay min -corner fast -sort_by_slack \
+                              -group_path_count $paths -endpoint_path_count 1 -slack_max $target] {
+            foreach pin [[$path_end path] pins] {
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} {
+                    continue
+                }
+                set inst [$db_pin getInst]
+                set name [$inst getName]
+                if {[dict exists $allowed $name] && ![dict exists $swapped $name] && $inst ni $cells} {
+                    lappend cells $inst
+                }
+            }
+        }
+        set gained 0
+        foreach inst $cells {
+            if {[sta::worst_slack -min -corner fast] >= $target} {
+                break
+            }
+            set name [$inst getName]
+            set original [$inst getMaster]
+            foreach candidate [slower_flavours $original] {
+                set tns [sta::total_negative_slack -min -corner fast]
+                set wns [sta::worst_slack -min -corner fast]
+                set kept [$inst getMaster]
+                $inst swapMaster $candidate
+                set new_tns [sta::total_negative_slack -min -corner fast]
+                set new_wns [sta::worst_slack -min -corner fast]
+                if {$new_tns > $tns + 0.01 && $new_wns >= $wns} {
+                    puts [format "eco: %s %s to %s, hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+                        $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
+                    incr gained
+                    break
+                }
+                $inst swapMaster $kept
+            }
+            if {[$inst getMaster] ne $original} {
+                dict set swapped $name 1
+            }
+        }
+        puts [format "eco: hold swap round %d, %d swaps kept, hold WNS %.1f ps" \
+            $round $gained [sta::worst_slack -min -corner fast]]
+        if {!$gained} {
+            break
+        }
+    }
+    return [dict size $swapped]
 }
 
 # Greedy threshold swaps on the cells of the failing setup paths at the slow
@@ -224,6 +330,14 @@ if {$pass eq "setup"} {
     set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts $summary [format "setup pass, before: setup WNS %.1f ps (slow, both corners loaded), %d slew or load violations" \
         $wns $slews]
+
+    # Cells that the hold pass may slow
+    set allowed [hold_swap_cells $eco_swap_setup_floor]
+    set channel [open $hold_swap_list w]
+    puts $channel [join $allowed \n]
+    close $channel
+    puts $summary [format "%d cells with %.0f ps of setup slack or more may take a slower threshold" \
+        [llength $allowed] $eco_swap_setup_floor]
 } else {
     set wns [sta::worst_slack -min -corner fast]
     set target 0.0
@@ -262,6 +376,34 @@ if {$wns >= $target && !$slews} {
             error "threshold swaps changed $moved nets and left $unwired without a wire"
         }
         if {$wns >= $target && !$slews} {
+            file delete ${prefix}_drc.rpt
+            write_db $output.odb
+            file copy -force $input.spef $output.spef
+            set repaired 1
+        }
+    }
+
+    # A hold miss likewise, with slower flavours of cells that the setup pass
+    # found far from a setup miss
+    if {$pass eq "hold" && $wns < $target} {
+        if {![file readable $hold_swap_list]} {
+            error "the setup pass wrote no list of cells for hold swaps ($hold_swap_list)"
+        }
+        set allowed [dict create]
+        foreach name [split [string trim [read_file $hold_swap_list]] \n] {
+            dict set allowed $name 1
+        }
+        set snapshot [placement_snapshot]
+        set swaps [vt_hold_repair $eco_hold_margin $allowed]
+        set wns [sta::worst_slack -min -corner fast]
+        set moved [llength [eco_changed_nets $snapshot]]
+        set unwired [llength [unwired_nets]]
+        puts $summary [format "hold threshold swaps alone: %d cells swapped from %d allowed, hold WNS %.1f ps, %d nets changed, %d without a wire" \
+            $swaps [dict size $allowed] $wns $moved $unwired]
+        if {$moved || $unwired} {
+            error "threshold swaps changed $moved nets and left $unwired without a wire"
+        }
+        if {$wns >= $target} {
             file delete ${prefix}_drc.rpt
             write_db $output.odb
             file copy -force $input.spef $output.spef

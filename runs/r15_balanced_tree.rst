@@ -144,7 +144,41 @@ matches r13, where 8 buffers took a 54-minute first pass and left 1,767
 violations before the run was stopped. In r15 the ECO route was left to run
 inside ``make signoff``.
 
-5. Not yet run
+5. Hold repair by threshold swaps
+=================================
+
+The one miss is 0.5 ps on a plane input whose path holds a single buffer
+between the port and the register, at the fast corner alone::
+
+    pln0_hdr_data[81] (in)                       11.2  159.2
+    input12909/Y (BUFx2_ASAP7_75t_L)             22.2  181.3
+    u_match.tail[81]_reg/D (SDFHx1_ASAP7_75t_L)  10.7  192.0
+    slack (VIOLATED)                                     -0.5
+
+The setup pass already repairs setup by threshold swaps, which keep every
+wire. The flow after r15 repairs hold the same way before it inserts any
+buffer. The hold pass cannot see setup at the slow corner, so the setup
+pass, which has both corners, lists the combinational cells whose outputs
+have at least 100 ps of setup slack there, and the hold pass swaps only
+those, each once, to its nearest slower flavour that raises the hold
+slack. Buffers, and with them the ECO route, remain for what the swaps
+leave.
+
+The ECO stage of that flow was run alone, at 3 threads, on copies of
+r15's routed database and SPEF::
+
+    41894 cells with 100 ps of setup slack or more may take a slower threshold
+    eco: input12909 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold WNS -0.5 to 0.3 ps, TNS -0.5 to 0.0 ps
+    hold threshold swaps alone: 1 cells swapped from 41894 allowed, hold WNS 0.3 ps, 0 nets changed, 0 without a wire
+
+One swap met hold with every wire kept, so no route was needed. The swap
+leaves 0.3 ps at that port, short of the 4 ps that buffer repair aims at,
+because the path has no second cell to slow. With the list of cells
+removed, the hold pass stopped with an error instead of swapping blind.
+r15 itself runs the commit that it was started on, with the buffers and
+their route.
+
+6. Not yet run
 ==============
 
 When this record was written the ECO's detailed route was in its second
