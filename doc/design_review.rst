@@ -419,15 +419,12 @@ The findings are given in the table below. Runs set in code type, such as
        insertion at the tree stage against the 350 ps cap (run r12,
        section 4).
      - ``make idle-power`` on the tree stage netlists
-     - Open: the check runs on netlists with cloned gates since the
-       bench's clocks run in processes of their own (``1504613``). At the
-       tree stage it measured 23.74% with 521 gates on ``BUFx12f``
-       (``6292646``), 20.31% with 310 gates and 16.84% with 216 gates
-       (insertion 311.3 and 315.8 ps, skew 66.5 and 80.5 ps), and 17.79%
-       with ``bbed9ca``'s tree at 326.0 ps and 74.2 ps (run r14's record,
-       section 5), against 15%. With 64 registers a gate and the arrival
-       balancing of the flow's head, a trial build measured 14.71% at 335.3
-       ps and 74.2 ps; that tree has not been routed
+     - Closed: with 64 registers a gate and the arrival balancing of
+       ``f0c0898`` the routed netlist of run r15b measured 14.64% of full
+       load (``make idle-power`` with the SPEF), and its routed clock passed
+       the clock check at 315.8 ps and 76.4 ps (run r15's record, section
+       6). Before, at the tree stage, 521 gates on ``BUFx12f`` measured
+       23.74%, and ``bbed9ca``'s tree 17.79% (17.55% routed in r14)
    * - DR-32
      - Nine of the ten worst setup paths at the tree stage end at a gate
        enable, eight at clones, the worst at +0.3 ps. The merge AND and the

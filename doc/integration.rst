@@ -247,10 +247,11 @@ both clocks run at 10 ns. ``test_mode`` opens all clock gates and lets
 be held at 0.
 
 Scan insertion stitches each chain by placement, so the lengths below are
-those of run r14's scan stage. A load of the longest chain takes 1,505
+those of the scan stage of runs r14 and r15, which stitched the same
+chains. A load of the longest chain takes 1,505
 cycles, 15.05 us at 10 ns.
 
-.. list-table:: Scan chains (run r14)
+.. list-table:: Scan chains (runs r14 and r15)
    :header-rows: 1
    :widths: 16 16 16 20
 
@@ -289,8 +290,9 @@ section 7.3). Each signal pin is a shape of one track width, flush with its
 edge: 24 nm wide and 84 nm deep on M5, 32 nm wide and 69 nm deep on M6.
 
 The table below gives each port's span along its edge, from the final
-database of run r14. ``doc/pins.csv`` lists the position of every pin shape.
-Both are written by ``make pin-table``. Bits of a bus marked "mixed" do not
+database of run r15b, where every pin sits as in r14. ``doc/pins.csv``
+lists the position of every pin shape. Both are written by ``make
+pin-table``. Bits of a bus marked "mixed" do not
 follow their index along the edge.
 
 .. include:: pin_table.rst
@@ -314,15 +316,15 @@ its rail. The sign-off's IR analysis feeds VDD at 15 and VSS at 16 such
 points, listed in ``signoff/rdt_tracker.toml`` under ``[power]``.
 
 The block holds its static drop to 3% of the supply per rail, counted from
-ideal sources at those points (Specification, section 7.4). Run r14 read
-1.82% (12.7 mV at 0.7 V) on the worse rail. The drop of the package and the
+ideal sources at those points (Specification, section 7.4). Run r15b read
+1.81% (12.6 mV at 0.7 V) on the worse rail. The drop of the package and the
 chip grid up to the bumps adds to it, so the chip's IR-drop limit per rail
 must be shared between the levels, with the block's 3% as one part.
 
 The SRAM views carry no power. The sign-off takes 1.5 mW for each
 ``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3.0 mW for the
-``fakeram7_2048x39``, from the locked limits, so the block's power (41.8 mW
-in r14, TT, workload) and its IR drop are estimates.
+``fakeram7_2048x39``, from the locked limits, so the block's power (41.06
+mW in r15b, TT, workload) and its IR drop are estimates.
 
 7. Hand-off Views
 =================
@@ -466,10 +468,12 @@ driver sees the model pin's capacitance at the top and the routed net in the
 block, and a clock-to-output table is interpolated between its load points.
 A larger error would approach the 8 ps hold uncertainty.
 
-The check was run with the models of the script above on the routed
+The check was first run with the models of the script above on the routed
 database of r14 and its SPEF, with the abstract and the handed-over
 functional SDC that ``make views`` had built from it, and passed at both
-corners. The differences, slack at the top minus slack in the block, are
+corners. Inside ``make signoff`` on run r15b's final database it passed
+again, with differences of -1.9 to +7.1 ps at SS and -1.4 to +2.7 ps at
+FF. The differences, slack at the top minus slack in the block, are
 given in the table below. A positive difference makes the top optimistic.
 
 .. list-table::
@@ -521,11 +525,14 @@ seven.
 The block is signed off by a ``make signoff`` run from a clean checkout at
 12 threads, which builds every stage, runs the project's checks on the final
 database, builds and reads back the views, and ends with the machine's
-``signoff`` command. No such run has yet passed everything. Run r14
-(``runs/r14_power_tree.rst``) passed every check but idle power (17.55%
-against 15%), and its ``signoff run`` failed only on a stale pending row;
-the same build passed ``signoff run`` once that row was removed. Its views
-are the ones described in section 7.
+``signoff`` command. Run r15b (``runs/r15_balanced_tree.rst``, section 6)
+passed every step of ``make signoff``, and its ``signoff run`` printed
+SIGNOFF PASS. It is not a run of one commit from a clean checkout: it took
+the routed database of run r15 (every stage to detailed route at
+``5293bbb``) and ran the ECO and every later step at ``1447e59``. Its views
+are the ones described in section 7 and its pins those of section 6.1.
+Release 1.0 will be the run of one commit from a clean checkout, and this
+section will name it.
 
 The platform's SRAM views are typical only, so every figure below that
 involves an SRAM is an estimate.

@@ -894,8 +894,11 @@ Routing lowered r13's skew from 60.4 ps at the tree stage to 55.1 ps and
 left r14's at 74.2 ps, with 303.0 ps of insertion. Its
 earliest sink was a macro clock at the tree stage and a register once
 routed, and routing shortened every macro lead, to 15.0 to 38.2 ps from
-25.1 to 39.2 ps (section 8.2). Port registers sit near their pins, and
-their clock arrives within 30 ps of the mean register arrival.
+25.1 to 39.2 ps (section 8.2). The tree with 64 registers a gate and the
+balancing went from 335.3 ps and 74.2 ps at the tree stage to 315.8 ps and
+76.4 ps routed (run r15), with leads of 32.7 to 44.8 ps. Port registers
+sit near their pins, and their clock arrives within 30 ps of the mean
+register arrival.
 
 8.2 Macro clocks and hold
 -------------------------
@@ -943,7 +946,9 @@ ps). The power-built tree ahead of the gates of section 8.1 gives 17.8% at
 521 gates (326.0 ps, 74.2 ps, run r14) and 14.7% at 310 gates, where the
 balancing of section 8.1 keeps skew at 74.2 ps with 335.3 ps of insertion.
 That last tree is the only one that meets the 15% and the tree's limits at
-the tree stage, and it has not yet been routed (Design Review, DR-31).
+the tree stage. Routed, in run r15b, it measured 14.64% (1.620 of 11.070
+mW, with the SPEF) with 315.8 ps of insertion and 76.4 ps of skew (Design
+Review, DR-31).
 
 9. Cell List
 ============

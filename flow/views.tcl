@@ -384,7 +384,6 @@ if {$view in {slow fast}} {
     set ::clock_tree_built 1
     read_sdc $sdc
     report_parasitic_annotation
-    puts [format "%s setup WNS %.1f ps, hold WNS %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
 
     set draft $build_dir/views_model_${view}_draft.lib
     write_timing_model -library_name ${top}_$view -cell_name $top $draft
@@ -393,6 +392,7 @@ if {$view in {slow fast}} {
     foreach options $drivers {
         set_driving_cell {*}$options [all_inputs]
     }
+    puts [format "%s setup WNS %.1f ps, hold WNS %.1f ps" $view [sta::worst_slack -max] [sta::worst_slack -min]]
     set measured [measure_port_arcs $view $derates]
     rewrite_model $draft $output $measured $view
     puts "model: $output"

@@ -34,7 +34,8 @@ r11   ``5cab07f``  ``e0d287f``  Sign-off         +2.9     0        +5.5   0     
 r12   ``5cab07f``  ``c64096e``  Global route     +0.1     0        +10.0  0               8,254
 r13   ``5cab07f``  ``3a9def4``  Detailed route   +20.6    0        -1.4   0         0     8,535
 r14   ``5cab07f``  ``c0cd65f``  Sign-off         +5.9     0        +4.5   0         0     8,365
-r15   ``5cab07f``  ``5293bbb``  ECO route        +5.3     0        -0.5   0         0     8,253
+r15   ``5cab07f``  ``5293bbb``  ECO route        +5.3     0        -0.5   0         1,146 8,253
+r15b  ``5cab07f``  ``1447e59``  Sign-off         +5.3     0        +0.1   0         0     8,253
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -123,6 +124,11 @@ r15    ``r15_balanced_tree.rst``   64 registers a gate (310 gates) with
                                    markers in five passes, 315.8 ps and 76.4
                                    ps routed, leads 32.7 to 44.8 ps, setup
                                    +5.3 ps; hold -0.5 ps with the fast
-                                   corner alone took 6 buffers, and their
-                                   ECO route runs over the whole design
+                                   corner alone took 6 buffers, whose ECO
+                                   route took the whole design and was
+                                   stopped at 1,146 violations; r15b took
+                                   r15's route on at 1447e59, mended hold
+                                   with one threshold swap, and passed
+                                   every step of make signoff (SIGNOFF
+                                   PASS, idle power 14.64%)
 ====== =========================== ===========================================

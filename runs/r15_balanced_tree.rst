@@ -142,7 +142,16 @@ tracks to all of them, so a routing ECO costs a detailed route of the whole
 design, whatever the global router's incremental mode changed. This
 matches r13, where 8 buffers took a 54-minute first pass and left 1,767
 violations before the run was stopped. In r15 the ECO route was left to run
-inside ``make signoff``.
+inside ``make signoff``. Its next pass took another 46 minutes and left
+1,146 violations::
+
+    [INFO DRT-0199]   Number of violations = 1153.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1146.
+
+At that rate the route would not have ended within the session, so r15 was
+stopped at 03:54 in its second ECO pass, 1 h 31 min after the route began.
+Its final stage, project checks, views and ``signoff run`` did not run.
 
 5. Hold repair by threshold swaps
 =================================
@@ -175,15 +184,102 @@ One swap met hold with every wire kept, so no route was needed. The swap
 leaves 0.3 ps at that port, short of the 4 ps that buffer repair aims at,
 because the path has no second cell to slow. With the list of cells
 removed, the hold pass stopped with an error instead of swapping blind.
-r15 itself runs the commit that it was started on, with the buffers and
-their route.
+r15 itself ran the commit that it was started on, with the buffers and
+their route, until it was stopped.
 
-6. Not yet run
-==============
+6. Run r15b: r15's route with the hold swaps
+=============================================
 
-When this record was written the ECO's detailed route was in its second
-pass, and the final stage, the project checks (idle power and the clock
-check among them), the views with their readback and ``signoff run`` had
-not run. The run was left going in its clone. The views of this run are to
-be built again with the models of ``34c92ae``, which the run's own commit
-does not hold.
+Run r15b carries r15's routed database on with the flow of ``1447e59``. A
+copy of r15's clone, without its ECO outputs, was moved to ``1447e59`` and
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` started in it. Between
+``5293bbb`` and ``1447e59`` only the ECO (the hold swaps of section 5), the
+views and their readback change, so make reran the ECO and everything
+after it and no earlier stage. The ECO's hold pass made the one swap of
+section 5 and routed nothing.
+
+The stage times at 12 threads are given in the table below, in seconds.
+The run ran at nice 19 throughout, beside r15's ECO route for its first 17
+minutes.
+
+============================ ========
+Step                         Seconds
+============================ ========
+ECO, setup pass              203
+ECO, hold pass               107
+Final stage                  190
+Views (abstract, models,     449
+SDC of both modes)
+============================ ========
+
+The final stage wrote setup +5.3 ps and hold +1.6 ps with both corners
+loaded; the hold pass had read +0.3 ps with the fast corner alone. The
+cell audit of the final database passed (51,968 logic instances, SLVT
+7.38% of them, none off the list, fill, taps and repair buffers included;
+``r15b_audit.txt``). The project's checks on the final netlist and its
+SPEF passed, every one of them (``r15b_checks.txt``):
+
+=============================== ========================================
+Check                           Result
+=============================== ========================================
+Four-state reset simulation     pass
+Flops behind clock gates        99.21%, pass
+Idle power                      14.64% (1.620 of 11.070 mW), pass
+Clock check                     core_clk 315.8 ps and 76.4 ps, leads
+                                32.7 to 44.8 ps; cfg_clk 149.5 ps and
+                                13.9 ps; pass
+Scan shift                      8 chains, 10,816 flops, no miss, pass
+Floorplan rules                 every rule passed
+=============================== ========================================
+
+Idle power fell from r14's 17.55% to 14.64%, against 15%. The clock of
+the idle block now costs 1.364 of its 1.620 mW::
+
+    power: cells 1.6202 mW (sequential 0.1174, combinational 0.1388, clock 1.3639), macros 1.2279 mW left out, propagated clocks
+    power: cells 11.0698 mW (sequential 3.1132, combinational 3.4188, clock 4.5377), macros 10.9001 mW left out, propagated clocks
+    idle_share_pct          14.64 (the specification's limit: 15%)
+
+``make views`` built every view with the models of ``34c92ae``, and ``make
+view-check`` passed at both corners:
+
+=========== ==================== ============== =========================
+Corner      Ports                Compared       Top minus block (ps)
+=========== ==================== ============== =========================
+SS, setup   Inputs, outputs      378, 366       +0.3 to +7.1, -1.9 to +0.1
+FF, hold    Inputs, outputs      376, 366       -0.8 to +2.7, -1.4 to +1.5
+=========== ==================== ============== =========================
+
+The pin table made from the final database (``make pin-table``) equals
+r14's in every position.
+
+The two model sessions logged ``slow setup WNS 5.3 ps, hold WNS -21.6
+ps`` and ``fast setup WNS 251.6 ps, hold WNS -9.8 ps``. Those lines read
+the session before the SDC's driving cells are set, where every input
+arrives without its driver's delay, so an input path such as the plane
+input of section 5 reads about 10 ps short of hold. From the commit after
+``1447e59`` the line is printed once the drivers are set, where it reads as
+the block's own timing.
+
+``signoff run`` passed every check (``r15b_signoff_summary.txt``)::
+
+    PASS  electrical   13 of 13 items passed, 231 s
+    PASS  slack        36 of 36 items passed, 238 s
+    PASS  lvs          7 of 7 items passed, 413 s
+    PASS  drc          3 of 3 items passed, 1116 s
+    PASS  ir           2 of 2 items passed, 1165 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS rdt_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` ended with exit status 0 after 3,725 s, so every step of
+it passed: the project's checks, the floorplan rules, the views, their
+readback and ``signoff run``. The figures that it recorded
+(``signoff.csv``) include setup +5.3 ps and hold +0.1 ps (the worst of the
+corners, at SS; +0.3 ps at FF), 1.81% of IR drop on the worse rail, and
+41.06 mW at full load (TT). Its hold margin is the smallest of any signed
+run: the one swap of section 5 left the plane input at +0.3 ps at FF (the
+flow's reading), and sign-off's worst hold is +0.1 ps at SS and +0.25 ps
+at FF.
+
+r15b is not a clean run of one commit: its stages up to detailed route ran
+at ``5293bbb`` in r15 and its ECO and later steps at ``1447e59``. A run of
+the release commit from a clean clone is still to be made.

@@ -11,46 +11,46 @@ restricted cell list at 800 MHz.
 
 <img src="runs/r15_routed_small.png" alt="Routed design, run r15" width="300">
 
-The picture is the routed design of run r15 before its ECO: ways on the west
-edge, the two window pairs as columns with the update logic between them,
+The picture is the routed design of run r15, which r15b took on: ways on
+the west edge, the two window pairs as columns with the update logic between them,
 the context table in the north-east corner.
 
 ## State
 
-The design is **not signed off and not released**: no `make signoff` run
-has yet passed every check, and release 1.0 has not been made. The RTL is
-frozen at commit `5cab07f` (specification, section 13.5) with the outline
-fixed at 158.220 x 237.330 um. Every stage of `make signoff` runs at one
-pinned thread count (12), and `make signoff` refuses another.
+The design is **not released**: release 1.0, a clean clone of the release
+commit through `make signoff` and `signoff run --release`, has not been
+made. The RTL is frozen at commit `5cab07f` (specification, section 13.5)
+with the outline fixed at 158.220 x 237.330 um. Every stage of `make
+signoff` runs at one pinned thread count (12), and `make signoff` refuses
+another.
 
 Run r15 is `make signoff` in a fresh clone of `5293bbb`
 (`runs/r15_balanced_tree.rst`), the first run of the tree with 64 registers
-a gate (310 gates) and register arrivals balanced about their mean. Its
-clock tree stage repeated the trial on r14's placement exactly. It routed
-to 0 markers in five passes, and on the routed database the flow's clock
-report reads core_clk insertion 315.8 ps and skew 76.4 ps, with every macro
-lead between 32.7 and 44.8 ps; setup is +5.3 ps. The ECO's hold pass, with
-the fast corner alone as sign-off reads it, found `u_match.tail[81]_reg/D`
-at -0.5 ps and inserted 6 hold buffers, so the ECO routes: its detailed
-route runs over the whole design (first pass 44 minutes, 1,153 violations
-on a database that was clean). The run's later steps (final stage, project
-checks, views, `signoff run`) had not finished when this README was
-written; the record says how far it got.
+a gate (310 gates) and register arrivals balanced about their mean. It
+routed to 0 markers in five passes. Its ECO found hold 0.5 ps short on one
+plane input at the fast corner, inserted 6 buffers and rerouted the whole
+design; after two ECO passes (1 h 31 min, 1,146 violations left) r15 was
+stopped. Run r15b took r15's routed database on with the flow of `1447e59`,
+whose ECO repairs such a miss with one threshold swap and no route, and ran
+the ECO and every later step of `make signoff` on it. Its figures are the
+ones in the table below. In r15b `make signoff` passed every step, with the project's checks, the
+views' readback and `signoff run`, which printed SIGNOFF PASS (28 passed;
+`runs/r15b_signoff_summary.txt`).
 
-Closed so far:
+Closed:
 
 * clock structure: one gate on each clock path, the tree ahead of the gates
-  on `BUFx6f`, macro leads set in place; the routed clock passes the clock
-  check in r14 (303.0 ps, 74.2 ps) and reads 315.8 ps and 76.4 ps in r15;
-* data slew: no violation after routing in r14 or r15 (30% margin at
-  global route);
+  on `BUFx6f`, 64 registers a gate with balanced arrivals, macro leads set
+  in place; r15b's routed clock passes the clock check (315.8 ps, 76.4 ps,
+  leads 32.7 to 44.8 ps);
+* idle power: 14.64% of full load on r15b's routed netlist (r14: 17.55%);
+* data slew: no violation after routing (30% margin at global route);
 * repeatability: the clock tree stage writes byte-identical databases at a
-  fixed thread count, and r15's tree stage matched the trial of the
-  previous session;
-* views: the Liberty models now take every arc value from the block's own
-  derated timing and pass the readback check on r14's views (largest
-  difference 7.1 ps at SS, 2.9 ps at FF, against 10 ps); `make signoff`
-  runs the check;
+  fixed thread count, and r15's tree stage equals the trial built in the
+  previous session on the same placement;
+* views: the Liberty models take every arc value from the block's own
+  derated timing and pass the readback check on r15b (largest difference
+  7.1 ps at SS, 2.7 ps at FF, against 10 ps); `make signoff` runs the check;
 * interface: every port and register and the meetings of requests on one
   resource are specified, and the bench checks them where they can be
   aimed at (interface, section 6; specification, section 13.6);
@@ -59,51 +59,50 @@ Closed so far:
 
 Open (`signoff/pending` and the records):
 
-* idle power: 17.55% on r14's routed netlist against 15%; r15's tree
-  measured 14.71% at the tree stage, and its routed figure comes from r15's
-  checks;
-* ECO route: a routing ECO reroutes the whole design; r15 is the first run
-  in which it runs to its end inside `make signoff`;
+* ECO route: an ECO that inserts cells reroutes the whole design and did
+  not converge in r13 or r15; hold misses that a threshold swap can mend
+  no longer route;
 * the gate-enable setup paths of DR-32 are met but remain the worst paths;
-* release 1.0: a clean clone of the release commit through `make signoff`
-  and `signoff run --release`.
+* r15b is not a clean single-commit run: its stages up to detailed route
+  ran at `5293bbb` in r15 and its ECO and later steps at `1447e59`;
+* release 1.0.
 
-The figures below come from the runs that they name. r15's figures are
-from its routed database before the ECO unless said otherwise.
+The figures below come from r15b unless another run is named.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.3 ps routed (flow timing); r14 +5.9 ps after its ECO | r15, r14 `signoff` slack | met in r14; r15 open |
-| Hold at FF | 8 ps uncertainty | -0.5 ps at `u_match.tail[81]_reg/D` with the fast corner alone, repaired by r15's ECO (6 buffers); r14 +4.5 ps | r15 ECO, r14 `signoff` | met in r14; r15 open |
-| Clock insertion, skew | 350 ps, 80 ps | 315.8 ps, 76.4 ps routed (flow clock report); r14 303.0 ps, 74.2 ps by `make clock-check` | r15, r14 | met in r14 |
-| Macro clock lead | 40 +/- 20 ps | 32.7 to 44.8 ps routed; r14 26.9 to 45.6 ps | r15, r14 | met in r14 |
-| Clock slew at TT | 60 ps | within the limit (`signoff` clocks passes) | r14 | met |
-| Data slew at SS (Liberty) | 320 ps | no violation after routing (69 buffers on 35 nets at global route, 30% margin) | r15, r14 | met |
-| cfg_clk, scan shift | 10 ns | cfg_clk insertion 149.5 ps, skew 13.9 ps routed | r15 | met |
-| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r14, `signoff` | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.3 ps (at a gate enable, DR-32) | r15b, `signoff` slack | met |
+| Hold at FF | 8 ps uncertainty | +0.1 ps (SS), +0.25 ps (FF), after one threshold swap in the ECO | r15b, `signoff` slack | met, thin |
+| Clock insertion, skew | 350 ps, 80 ps | 315.8 ps, 76.4 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r15b, `make clock-check` on the final database | met |
+| Macro clock lead | 40 +/- 20 ps | 32.7 ps (way 3) to 44.8 ps (context table) | r15b, `make clock-check` | met |
+| Clock slew at TT | 60 ps | 37.4 ps worst clock slew; `signoff` clocks passes | r15b, `signoff` clocks | met |
+| Data slew at SS (Liberty) | 320 ps | no violation; `signoff` electrical passes | r15b, `signoff` electrical | met |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 149.5 ps, skew 13.9 ps routed | r15b | met |
+| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r15b, `signoff` | met |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` | met |
-| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r14 routed | met |
-| Idle standard-cell power | 15% of full load | 14.71% at r15's tree stage (same tree as the trial); r14 routed 17.55% | trial on r14's placement; `make idle-power`, r14 routed | open |
-| SLVT share | 32% of instances | 8.04% of 52,485 logic instances | cell audit, r14 routed | met |
-| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit, r14 routed | met |
-| Static IR drop | 3% per rail | 1.82% on the worse rail | `signoff` ir, r14 | met |
-| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r14, `signoff` goals | met |
-| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 52,485 logic instances routed | r14 cell audit | 0.3% over the planned size |
-| Routing, DRC | no marker | 0 router markers after 5 passes; r14 `signoff` drc and lvs pass | r15, r14 | met in r14 |
-| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r14 | met |
-| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r14 routed | met |
-| View readback | 10 ps | 7.1 ps at SS, 2.9 ps at FF, on r14's views with the models of `34c92ae` | `make view-check` scripts on r14's database | met |
-| Full-load power | | 41.78 mW on the workload at TT | `signoff` power, r14 | figure |
+| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r15b | met |
+| Idle standard-cell power | 15% of full load | 14.64% (1.620 of 11.070 mW, TT, with the SPEF); r14 17.55% | `make idle-power`, r15b | met |
+| SLVT share | 32% of instances | 7.38% of 51,968 logic instances | cell audit, r15b | met |
+| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit, r15b | met |
+| Static IR drop | 3% per rail | 1.81% (12.6 mV) on the worse rail | `signoff` ir, r15b | met |
+| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r15b, `signoff` goals | met |
+| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 51,968 logic instances routed | r15b cell audit | 0.7% under the planned size |
+| Routing, DRC | no marker | 0 router markers after 5 passes; `signoff` drc and lvs pass | r15, r15b | met |
+| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r15b | met |
+| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r15b | met |
+| View readback | 10 ps | 7.1 ps at SS, 2.7 ps at FF | `make view-check`, r15b | met |
+| Full-load power | | 41.06 mW on the workload at TT (SRAMs at their assumed powers) | `signoff` power, r15b | figure |
 
 The open items are listed in `signoff/pending`. The run records say what
-was run on which database. The last complete sign-off summary is r14's
-(`runs/r14_signoff_summary.txt`, with `runs/r14_checks.txt` and the
-recorded figures in `runs/signoff.csv`). CI passes in a fresh clone of
-`e0cfcb0` (1,083 s); the commits after it change documents and run records
-only. `make model` on the frozen RTL repeats the recorded model results
-(specification, section 13.4).
+was run on which database. The last sign-off summary is r15b's
+(`runs/r15b_signoff_summary.txt`, with `runs/r15b_checks.txt`,
+`runs/r15b_audit.txt` and the recorded figures in `runs/signoff.csv`). CI
+passes in a fresh clone of `e0cfcb0` (1,083 s); the commits after it
+change the ECO, the views' log line, documents and run records, none of
+which CI runs. `make model` on the frozen RTL repeats the recorded model
+results (specification, section 13.4).
 
 ## Layout of the repository
 
