@@ -32,10 +32,11 @@ plane input at the fast corner, inserted 6 buffers and rerouted the whole
 design; after two ECO passes (1 h 31 min, 1,146 violations left) r15 was
 stopped. Run r15b took r15's routed database on with the flow of `1447e59`,
 whose ECO repairs such a miss with one threshold swap and no route, and ran
-the ECO and every later step of `make signoff` on it. Its figures are the
-ones in the table below. In r15b `make signoff` passed every step, with the project's checks, the
-views' readback and `signoff run`, which printed SIGNOFF PASS (28 passed;
-`runs/r15b_signoff_summary.txt`).
+the ECO and every later step of `make signoff` on it. There `make signoff`
+passed every step: the project's checks, the views' readback and `signoff
+run`, which printed SIGNOFF PASS (28 passed;
+`runs/r15b_signoff_summary.txt`). Its figures are the ones in the table
+below.
 
 Closed:
 
@@ -75,7 +76,7 @@ The figures below come from r15b unless another run is named.
 | Hold at FF | 8 ps uncertainty | +0.1 ps (SS), +0.25 ps (FF), after one threshold swap in the ECO | r15b, `signoff` slack | met, thin |
 | Clock insertion, skew | 350 ps, 80 ps | 315.8 ps, 76.4 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r15b, `make clock-check` on the final database | met |
 | Macro clock lead | 40 +/- 20 ps | 32.7 ps (way 3) to 44.8 ps (context table) | r15b, `make clock-check` | met |
-| Clock slew at TT | 60 ps | 37.4 ps worst clock slew; `signoff` clocks passes | r15b, `signoff` clocks | met |
+| Clock slew at TT | 60 ps | 37.4 ps, the clock slew figure that `signoff` records; `signoff` clocks passes | r15b, `signoff` clocks | met |
 | Data slew at SS (Liberty) | 320 ps | no violation; `signoff` electrical passes | r15b, `signoff` electrical | met |
 | cfg_clk, scan shift | 10 ns | cfg_clk insertion 149.5 ps, skew 13.9 ps routed | r15b | met |
 | Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r15b, `signoff` | met |
