@@ -100,9 +100,8 @@ The open items are listed in `signoff/pending`. The run records say what
 was run on which database. The last sign-off summary is r15b's
 (`runs/r15b_signoff_summary.txt`, with `runs/r15b_checks.txt`,
 `runs/r15b_audit.txt` and the recorded figures in `runs/signoff.csv`). CI
-passes in a fresh clone of `e0cfcb0` (1,083 s); the commits after it
-change the ECO, the views' log line, documents and run records, none of
-which CI runs. `make model` on the frozen RTL repeats the recorded model
+passes in fresh clones of `e0cfcb0` (1,083 s) and `c13d993` (760 s); the
+commits after `c13d993` change documents only. `make model` on the frozen RTL repeats the recorded model
 results (specification, section 13.4).
 
 ## Layout of the repository
