@@ -1506,7 +1506,10 @@ The testbench has these further gaps:
 * ``TIMEOUT`` 15 acting as 14 is not seen, since the model's lifetime bound
   is one epoch looser.
 * A seed change whose folded value is zero for a way leaves that way's
-  slots unchanged, so ``seed_order`` checks the seeds on way 1 only.
+  slots unchanged. The order of evictions shows the seeds in force on one
+  way in each of two runs (way 0 after the writes during a core reset in
+  ``core_reset``, way 1 after an accepted apply in ``register_map``), not
+  on every way.
 * A response header may wait with no other cause for as long as some insert
   has taken place in the last 16 cycles, whichever way it took.
 * Counter and message ID wrap, and the longest lifetime at the largest
