@@ -28,7 +28,34 @@ The block's clock tree has an insertion delay of up to 350 ps (Specification,
 section 8.1). Chip clock tree synthesis should take the insertion delay given
 by the Liberty model as the latency of the ``core_clk`` pin, so that the
 block's port registers are clocked together with the registers at the far end
-of each port. In shift mode both clocks run at 10 ns.
+of each port. The models give it as the clock tree path of each clock pin,
+whose values are given in the table below (rising edge, without derate). In
+shift mode both clocks run at 10 ns.
+
+.. list-table:: Clock tree paths in the Liberty models (run r15b)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock pin
+     - Corner
+     - Minimum (ps)
+     - Maximum (ps)
+   * - ``core_clk``
+     - SS
+     - 197.2
+     - 276.0
+   * - ``core_clk``
+     - FF
+     - 118.3
+     - 180.2
+   * - ``cfg_clk``
+     - SS
+     - 107.7
+     - 127.7
+   * - ``cfg_clk``
+     - FF
+     - 70.7
+     - 82.1
 
 1.2 Resets
 ----------
@@ -109,20 +136,30 @@ section 2.2). Each input is captured in a register inside the block, and each
 output leaves a register through the reset gate alone. The budgets of
 Interface, section 7, are therefore the chip's share of each path, with one
 register and one wire on the block's side. They count from the mean clock
-arrival at the block's port registers, which sit near their pins and are
-clocked within 30 ps of that mean.
+arrival over all registers of the port's clock, taken at the clock pin of
+the register nearest that mean.
 
 The budgets assume that ``BUFx2_ASAP7_75t_R`` drives each input and that each
 output sees 4 fF. A port with a weaker driver or a larger load must be timed
 again with the Liberty model. The plane ports have the smallest budget because
 the receive pipeline abuts the west edge, and the scheduler ports the largest
-because they cross the die. The time that each budget leaves inside the block
+because they cross the die.
+
+Hold at the plane inputs has almost no margin. The worst is +0.11 ps at SS
+and +0.25 ps at FF, on ``pln0_hdr_data[44]`` in run r15b, with the minimum
+outside delay of 0 ps and the ``BUFx2_ASAP7_75t_R`` driver in force. The
+driver's delay is part of that margin. With no driving cell, the same
+paths read -21.6 ps at SS and -9.8 ps at FF. A chip path to a plane input
+that is faster than a ``BUFx2_ASAP7_75t_R`` driving the pin at the reference
+edge therefore fails hold. The fast model's hold values (up to 139.0 ps
+after the block's clock pin, on ``pln0_hdr_data[44]``) state the
+requirement at the pin, and any hold buffers belong on the chip's side. The time that each budget leaves inside the block
 is derived in the Specification, section 11.
 
 The budgets are the outside delays of the table below, which the handed-over
 SDC (``rdt_tracker_func.sdc``) sets on each port. Their reference is the
-clock pin of one named register, the one nearest the mean arrival of its
-clock, so that they count from the mean arrival and not from the clock port.
+clock pin of that register, so that they count from the mean arrival and
+not from the clock port.
 The Liberty models give the block's side of the same paths from the clock
 pin of the block: a setup or hold value on each input and a clock-to-output
 table on each output (section 7). Chip timing on the models therefore needs
@@ -158,7 +195,11 @@ The budgets only divide such a path between the block and the chip.
 
 The resets have no budget. Each is bounded at one ``core_clk`` period from
 its port to the first synchronizer stage, with clock latency ignored, and has
-no hold relation (``constraints/func.sdc``).
+no hold relation (``constraints/func.sdc``). The models give each reset pin a
+setup value only, without capture latency, which is the block's share of
+that 1.25 ns. The chip should bound the reset wire from its source to the
+pin by the rest, as a maximum delay that ignores clock latency, and set no
+hold check on it.
 
 3. Placement and Scheduler Records
 ==================================
@@ -269,10 +310,19 @@ cycles, 15.05 us at 10 ns.
      - ``scan_in[7]``, ``scan_out[7]``
 
 The chains hold 10,816 flip-flops. Each chain holds registers of one clock,
-so no chain needs a lockup latch. The reset synchronizer stages are plain
-flip-flops and are stitched like the others, because ``test_mode`` takes
-the internal resets straight from the ports. The scan-inserted netlist
+so no chain needs a lockup latch inside the block. A chip that joins chain 7
+(``cfg_clk``) to a chain of another clock must put a lockup latch between
+them on its own side. The reset synchronizer stages are plain flip-flops and
+are stitched like the others, because ``test_mode`` takes the internal
+resets straight from the ports. The scan-inserted netlist
 (``rdt_tracker_scan.v``) gives the order of each chain.
+
+Only shift is a timed test mode. The shift SDC holds ``scan_en`` and
+``test_mode`` at 1, and no SDC times a capture cycle (``scan_en`` at 0 with
+``test_mode`` at 1), so a capture at the functional clock rate is not
+covered by the hand-off constraints. The Liberty models are written in
+functional mode, so chip timing of scan shift must use the netlist, the
+SPEF and ``rdt_tracker_shift.sdc``.
 
 6. Floorplan and Power
 ======================
@@ -297,6 +347,15 @@ follow their index along the edge.
 
 .. include:: pin_table.rst
 
+The block must be placed in R0, since its pin sides face their neighbours
+only in that orientation. The signal pins lie on the platform's tracks,
+M5 at x = 0.012 um plus a multiple of 0.048 um and M6 at y = 0.016 um plus a
+multiple of 0.064 um from the block's origin. An origin on a multiple of
+0.192 um in x and in y therefore keeps them on the chip's tracks when the
+chip uses the same track offsets. The block needs no halo. Its standard
+cells stand 2.16 um inside the outline, so chip cells may abut the outline,
+and chip wires keep the LEF's spacing to the obstructions.
+
 Signals inside the block use M1 to M7, and the abstract LEF covers M1 to M7
 over the whole outline. On M8 it keeps out only the block's straps, and on
 M9 only the supply pins, so chip routing can cross the block on M8 and M9
@@ -313,7 +372,30 @@ of the abstract. The chip must place bumps over the block on a 50 um pitch
 for each rail, VDD and VSS offset from each other by 25 um in x and in y, on
 a grid centred on the block, and join each bump to the nearest M9 strap of
 its rail. The sign-off's IR analysis feeds VDD at 15 and VSS at 16 such
-points, listed in ``signoff/rdt_tracker.toml`` under ``[power]``.
+points (``signoff/rdt_tracker.toml``, ``[power]``), whose places are given
+in the table below. A feed point lies on the centre line of the strap
+nearest its bump, up to 4.25 um from the bump in x.
+
+.. list-table:: Bumps and feed points (um from the block's origin)
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Rail
+     - Bump x
+     - Bump and feed point y
+     - Feed point x (M9 strap)
+   * - VDD
+     - 29.11, 79.11, 129.11
+     - 18.67, 68.67, 118.67, 168.67, 218.67
+     - 29.36, 83.36, 126.56
+   * - VSS
+     - 4.11, 54.11, 104.11, 154.11
+     - 43.67, 93.67, 143.67, 193.67
+     - 4.16, 58.16, 101.36, 155.36
+
+The M9 strap centres lie 10.8 um apart, from x = 7.76 um for VDD and
+x = 4.16 um for VSS. A chip whose bump grid has another offset over the
+block must run the block's IR analysis again with its own feed points.
 
 The block holds its static drop to 3% of the supply per rail, counted from
 ideal sources at those points (Specification, section 7.4). Run r15b read
@@ -321,10 +403,13 @@ ideal sources at those points (Specification, section 7.4). Run r15b read
 chip grid up to the bumps adds to it, so the chip's IR-drop limit per rail
 must be shared between the levels, with the block's 3% as one part.
 
-The SRAM views carry no power. The sign-off takes 1.5 mW for each
-``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3.0 mW for the
-``fakeram7_2048x39``, from the locked limits, so the block's power (41.06
-mW in r15b, TT, workload) and its IR drop are estimates.
+The power of the SRAMs rests on assumptions. Their Liberty views
+give a figure of their own (10.90 mW over the workload in r15b, which the
+project's idle-power check leaves out), and the sign-off also takes 1.5 mW
+for each ``fakeram_256x64``, 2.5 mW for each ``fakeram_256x128`` and 3.0 mW
+for the ``fakeram7_2048x39`` from the locked limits. The block's power
+(41.06 mW in r15b, TT, workload) lies within 0.1 mW of the sum of the cells'
+11.07 mW and both macro figures, so it and the IR drop are estimates.
 
 7. Hand-off Views
 =================
@@ -421,8 +506,11 @@ on a check. The setup and hold values therefore keep the block's 5% derate
 the SDC's global derate of their side, so that the same derate in the
 chip's timing gives the block's derated arrival again. Chip timing must
 therefore apply the global derate of the handed-over SDC, 0.95 early and
-1.05 late on cells and nets, to the models' delay arcs; without it the
-clock-to-output values are 5% short at the slow corner. The fast model's
+1.05 late on cells and nets, to the models' delay arcs. Without it the
+clock-to-output values are 5% short at the slow corner, which makes chip
+setup optimistic, and 5% long at the fast corner, which makes chip hold
+optimistic by 7 to 15 ps on the fast model's arrivals of about 140 to
+300 ps. The fast model's
 clock-to-output values are the early arrivals, so the fast model serves
 hold analysis only, and the slow model setup analysis. The clock tree path
 of each clock pin is written by ``write_timing_model`` without derate. The
@@ -463,10 +551,14 @@ each copy fails on the pin or arc that was changed.
 ``make signoff`` runs ``make view-check`` after ``make views``, and fails
 when it fails.
 
-The tolerance of 10 ps stands for what the models cannot follow: an input's
+The tolerance of 10 ps stands for what the models cannot follow. An input's
 driver sees the model pin's capacitance at the top and the routed net in the
 block, and a clock-to-output table is interpolated between its load points.
-A larger error would approach the 8 ps hold uncertainty.
+The tolerance exceeds the hold margin of the plane inputs (section 2), so
+chip hold analysis on the fast model must keep a margin of its own at the
+block's inputs at least as large as the largest optimistic difference at
+the fast corner (2.7 ps in r15b), or time hold flat with the final netlist
+and the SPEF.
 
 The check was first run with the models of the script above on the routed
 database of r14 and its SPEF, with the abstract and the handed-over

@@ -657,16 +657,18 @@ Register reset alone                   As section 4.6. Traffic and counters cont
 
 Every input is captured in a register before any logic other than an input
 buffer select, and every output leaves a register through the reset gate.
-The port budgets are given in the table below, counted from the mean clock
-arrival at the registers.
+The port budgets are given in the table below. Each counts from the mean
+clock arrival over the registers of its clock, taken at the clock pin of the
+register nearest that mean.
 
-================== =========== ==========================================
-Ports              Clock       Outside delay, input and output
-================== =========== ==========================================
-``pln0_*, pln1_*`` core_clk    500 ps
-``dma_*``          core_clk    560 ps
-``sch_*``          core_clk    690 ps
-``reg_*``          cfg_clk     4 ns
-``scan_*``         core_clk    30% of the period, in both modes
-every port         both        30% of the 10 ns period, in shift mode
-================== =========== ==========================================
+=================================== =========== ===============================
+Ports                               Clock       Outside delay, input and output
+=================================== =========== ===============================
+``pln0_*, pln1_*``                  core_clk    500 ps
+``dma_*``                           core_clk    560 ps
+``sch_*``                           core_clk    690 ps
+``reg_*``                           cfg_clk     4 ns
+``scan_in[7]``, ``scan_out[7]``     cfg_clk     3 ns
+other ``scan_*``, ``test_mode``     core_clk    375 ps (30% of the period)
+every port, shift mode              both        3 ns (30% of the 10 ns period)
+=================================== =========== ===============================

@@ -1258,9 +1258,11 @@ is stated in section 13.4. Each counterexample becomes a testbench case.
 ``make model`` runs six checks with ``rumur`` outside CI, on two threads.
 The results at commit ``1e701e7`` are given in the table below. Each ended
 with no error found, and every cover was reached. The model files have not
-changed since, and ``make model`` at ``1a4b0a2`` (rumur 2025.02.02, RTL
+changed since. ``make model`` at ``1a4b0a2`` (rumur 2025.02.02, RTL
 ``5cab07f``) gave the same states and rules fired in each run, with no
-error and no cover missed, in 195, 103, 226, 119, 206 and 13 s.
+error and no cover missed, in 195, 103, 226, 119, 206 and 13 s. So did
+``make model`` in a fresh clone of the release commit ``5e3356c`` (same
+RTL), in 179, 84, 174, 84, 146 and 11 s, with all 64 covers hit.
 
 =================== ================================ ========= ============ ======
 Run                 Size                             States    Rules fired  Time

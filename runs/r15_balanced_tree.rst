@@ -193,9 +193,12 @@ their route, until it was stopped.
 Run r15b carries r15's routed database on with the flow of ``1447e59``. A
 copy of r15's clone, without its ECO outputs, was moved to ``1447e59`` and
 ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` started in it. Between
-``5293bbb`` and ``1447e59`` only the ECO (the hold swaps of section 5), the
-views and their readback change, so make reran the ECO and everything
-after it and no earlier stage. The ECO's hold pass made the one swap of
+``5293bbb`` and ``1447e59`` the flow changes only in the ECO (the hold
+swaps of section 5), the views and their readback, and the Makefile's
+ECO and view targets. The testbench (``tb/rdt_bench.sv``, new interface
+checks), the pin-table script and the documents change too, but no flow
+stage reads them, so make reran the ECO and everything after it and no
+earlier stage. The sign-off's bench checks ran the changed testbench. The ECO's hold pass made the one swap of
 section 5 and routed nothing.
 
 The stage times at 12 threads are given in the table below, in seconds.
