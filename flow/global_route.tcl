@@ -47,7 +47,33 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt_congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -verbose
+# Hold at the functional inputs is repaired with extra margin. This stage
+# reads the constraints before any parasitics, so the port delays refer to a
+# register chosen from unloaded clock arrivals with both corners loaded,
+# where sign-off and the ECO choose it on the routed wires at the fast
+# corner alone. After a repair to 10 ps here, the routed hold at the fast
+# corner missed on plane inputs in r15 (-0.5 ps) and r16 (-4.1 ps, -0.1 ps
+# after the ECO's one threshold swap, with nothing else on the path that a
+# swap could slow), and a miss that swaps cannot mend sends the ECO into a
+# route of the whole design. The inputs' minimum delay is lowered by this
+# much against the same reference register for the hold repair alone and
+# set back to the specification's 0 ps afterwards.
+set port_hold_extra 15.0
+set port_hold_inputs [get_ports {
+    pln0_hdr_valid pln0_hdr_data[*] pln1_hdr_valid pln1_hdr_data[*]
+    dma_plc_ready
+    sch_rd_valid sch_rd_desc[*] sch_req_ready sch_cpl_ready sch_rtx_ready
+}]
+set port_hold_refs [array names ::clock_arrival::chosen core_clk,*]
+if {[llength $port_hold_refs] != 1} {
+    error "expected one reference register for core_clk's port delays, found [llength $port_hold_refs]: $port_hold_refs"
+}
+set port_hold_ref $::clock_arrival::chosen([lindex $port_hold_refs 0])
+puts $summary [format "input hold repair margin %.1f ps more on %d inputs, against %s" \
+    $port_hold_extra [llength $port_hold_inputs] [lindex [split [lindex $port_hold_refs 0] ,] 1]]
+set_input_delay -clock core_clk -reference_pin $port_hold_ref -min [expr {-$port_hold_extra}] $port_hold_inputs
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+set_input_delay -clock core_clk -reference_pin $port_hold_ref -min 0 $port_hold_inputs
 # Hold buffers take over the wires of the pins that they serve, so slew is
 # repaired once more with the same margin
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
