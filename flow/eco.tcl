@@ -174,9 +174,19 @@ proc hold_swap_cells {floor} {
     return $cells
 }
 
+# A swap is kept when it raises the worst slack, or raises the total
+# negative slack without lowering the worst. The total alone cannot judge a
+# slack that is positive but short of the margin, where it reads 0 before and
+# after: in r17 the setup pass read +1.8 ps against its 2.0 ps margin, kept
+# no swap, and the resizer's one threshold swap then sent the ECO into a
+# route of the whole design.
+proc swap_gains {wns tns new_wns new_tns} {
+    return [expr {$new_wns > $wns + 0.01 || ($new_tns > $tns + 0.01 && $new_wns >= $wns)}]
+}
+
 # Greedy swaps to a slower threshold on the data paths of the failing hold
-# checks at the fast corner. A swap stays when it raises the total negative
-# hold slack without lowering the worst; each cell of the allowed set is
+# checks at the fast corner. A swap stays when swap_gains finds that it
+# gained hold slack; each cell of the allowed set is
 # swapped at most once. Returns the number of cells swapped.
 proc vt_hold_repair {target allowed {rounds 5} {paths 50}} {
     set swapped [dict create]
@@ -214,7 +224,7 @@ proc vt_hold_repair {target allowed {rounds 5} {paths 50}} {
                 $inst swapMaster $candidate
                 set new_tns [sta::total_negative_slack -min -corner fast]
                 set new_wns [sta::worst_slack -min -corner fast]
-                if {$new_tns > $tns + 0.01 && $new_wns >= $wns} {
+                if {[swap_gains $wns $tns $new_wns $new_tns]} {
                     puts [format "eco: %s %s to %s, hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
                         $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
                     incr gained
@@ -236,9 +246,9 @@ proc vt_hold_repair {target allowed {rounds 5} {paths 50}} {
 }
 
 # Greedy threshold swaps on the cells of the failing setup paths at the slow
-# corner. A swap stays when it lowers the total negative slack without
-# lowering the worst slack or taking hold at the fast corner below the
-# floor; otherwise the cell takes back its master. Returns the number of
+# corner. A swap stays when swap_gains finds that it gained setup slack and
+# it leaves hold at the fast corner at or above the floor; otherwise the cell
+# takes back its master. Returns the number of
 # cells swapped.
 proc vt_swap_repair {target hold_floor {rounds 5} {paths 50}} {
     set swapped [dict create]
@@ -281,7 +291,7 @@ proc vt_swap_repair {target hold_floor {rounds 5} {paths 50}} {
                 set new_tns  [sta::total_negative_slack -max -corner slow]
                 set new_wns  [sta::worst_slack -max -corner slow]
                 set new_hold [sta::worst_slack -min -corner fast]
-                if {$new_tns > $tns + 0.01 && $new_wns >= $wns && $new_hold >= $hold_floor} {
+                if {[swap_gains $wns $tns $new_wns $new_tns] && $new_hold >= $hold_floor} {
                     puts [format "eco: %s %s to %s, setup WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
                         $name [$kept getName] [$candidate getName] $wns $new_wns $tns $new_tns]
                     incr gained
