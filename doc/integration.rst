@@ -557,15 +557,15 @@ block, and a clock-to-output table is interpolated between its load points.
 The tolerance exceeds the hold margin of the plane inputs (section 2), so
 chip hold analysis on the fast model must keep a margin of its own at the
 block's inputs at least as large as the largest optimistic difference at
-the fast corner (2.7 ps in r15b), or time hold flat with the final netlist
+the fast corner (2.8 ps in r17), or time hold flat with the final netlist
 and the SPEF.
 
 The check was first run with the models of the script above on the routed
 database of r14 and its SPEF, with the abstract and the handed-over
 functional SDC that ``make views`` had built from it, and passed at both
-corners. Inside ``make signoff`` on run r15b's final database it passed
-again, with differences of -1.9 to +7.1 ps at SS and -1.4 to +2.7 ps at
-FF. The differences, slack at the top minus slack in the block, are
+corners. Inside ``make signoff`` on the final database of run r17, release
+1.0, it passed again, with differences of -2.1 to +6.0 ps at SS and -1.5 to
++2.8 ps at FF. The differences, slack at the top minus slack in the block, are
 given in the table below. A positive difference makes the top optimistic.
 
 .. list-table::
@@ -578,20 +578,20 @@ given in the table below. A positive difference makes the top optimistic.
      - Largest at
    * - SS, setup
      - Inputs (378 compared)
-     - -2.3 to +7.1
-     - ``pln0_hdr_data[45]``
+     - -2.1 to +6.0
+     - ``pln0_hdr_data[21]``
    * - SS, setup
      - Outputs (366 compared)
-     - -0.4 to +2.8
+     - -1.1 to +2.5
      - ``reg_ack``
    * - FF, hold
      - Inputs (376 compared)
-     - -2.9 to +1.4
-     - ``pln0_hdr_data[45]``
+     - -0.1 to +2.8
+     - ``dma_plc_ready``
    * - FF, hold
      - Outputs (366 compared)
-     - -0.1 to +2.2
-     - ``reg_ack``
+     - -1.5 to +0.4
+     - ``dma_plc_valid``
 
 Before the arcs were replaced, the same check on r13's views found the top
 optimistic by up to 35.2 ps at the slow inputs, 229.9 ps at ``core_rst_n``
@@ -604,7 +604,7 @@ the arcs of ``dma_plc_valid`` scaled by 1.1 failed on that port (slack
 
 A port from or to which no path is timed counts as unconstrained, at both
 levels, since OpenSTA's slack property there reads the arrival with no
-required time. On r14 these are ``reg_wdata[31]``, which reaches no pin in
+required time. On r14 and on r17 these are ``reg_wdata[31]``, which reaches no pin in
 the block, so that neither model has an arc for it, ``sch_cpl_data[63:62]``,
 which the block drives at a constant, and ``scan_en`` and ``test_mode``,
 which the functional SDC holds by case analysis: five ports at the slow
@@ -617,14 +617,15 @@ seven.
 The block is signed off by a ``make signoff`` run from a clean checkout at
 12 threads, which builds every stage, runs the project's checks on the final
 database, builds and reads back the views, and ends with the machine's
-``signoff`` command. Run r15b (``runs/r15_balanced_tree.rst``, section 6)
-passed every step of ``make signoff``, and its ``signoff run`` printed
-SIGNOFF PASS. It is not a run of one commit from a clean checkout: it took
-the routed database of run r15 (every stage to detailed route at
-``5293bbb``) and ran the ECO and every later step at ``1447e59``. Its views
-are the ones described in section 7 and its pins those of section 6.1.
-Release 1.0 will be the run of one commit from a clean checkout, and this
-section will name it.
+``signoff`` command. Release 1.0 is commit ``cf33f27``, signed off by run
+r17 (``runs/r17_release.rst``): ``make signoff`` in a fresh clone of that
+commit passed every step and its ``signoff run`` printed SIGNOFF PASS, and
+``signoff run --release`` on the same build printed SIGNOFF PASS. The views
+handed over are those that r17 built. Figures in sections 1 to 6 that name
+run r15b come from the earlier run r15b on the same RTL, outline and pins;
+those of r17 are in the run record. A rerun of ``make signoff`` can differ
+from r17 from the clock tree stage on (``repeatability`` in
+``signoff/pending``).
 
 The platform's SRAM views are typical only, so every figure below that
 involves an SRAM is an estimate.

@@ -131,4 +131,19 @@ r15    ``r15_balanced_tree.rst``   64 registers a gate (310 gates) with
                                    with one threshold swap, and passed
                                    every step of make signoff (SIGNOFF
                                    PASS, idle power 14.64%)
+r16    ``r16_release.rst``         make signoff in a fresh clone of 5e3356c:
+                                   routed to 0 markers; hold -4.1 ps on a
+                                   plane input at the ECO, -0.1 ps after one
+                                   swap, 21 buffers and a route of the whole
+                                   design that did not finish; the clock
+                                   tree stage's placement differs from r15's
+                                   from identical inputs
+r17    ``r17_release.rst``         Release 1.0: make signoff in a fresh clone
+                                   of cf33f27 (input hold repaired at global
+                                   route with 15 ps more margin) passes every
+                                   step, SIGNOFF PASS and release verdict
+                                   SIGNOFF PASS; setup +6.6 ps, hold +4.0 ps,
+                                   clock 317.0 ps and 78.3 ps, idle power
+                                   14.61%; the ECO's route of the whole
+                                   design converged in 58 min
 ====== =========================== ===========================================

@@ -9,99 +9,98 @@ engine, and completions and retransmit requests go back to the scheduler. The
 block is flat, with nine SRAM macros, and is implemented on ASAP7 with a
 restricted cell list at 800 MHz.
 
-<img src="runs/r15_routed_small.png" alt="Routed design, run r15" width="300">
+<img src="runs/r17_routed_small.png" alt="Routed design, run r17" width="300">
 
-The picture is the routed design of run r15, which r15b took on: ways on
-the west edge, the two window pairs as columns with the update logic between them,
+The picture is the routed design of run r17, release 1.0: ways on the west
+edge, the two window pairs as columns with the update logic between them,
 the context table in the north-east corner.
 
 ## State
 
-The design is **not released**: release 1.0, a clean clone of the release
-commit through `make signoff` and `signoff run --release`, has not been
-made. The RTL is frozen at commit `5cab07f` (specification, section 13.5)
-with the outline fixed at 158.220 x 237.330 um. Every stage of `make
-signoff` runs at one pinned thread count (12), and `make signoff` refuses
-another.
-
-Run r15 is `make signoff` in a fresh clone of `5293bbb`
-(`runs/r15_balanced_tree.rst`), the first run of the tree with 64 registers
-a gate (310 gates) and register arrivals balanced about their mean. It
-routed to 0 markers in five passes. Its ECO found hold 0.5 ps short on one
-plane input at the fast corner, inserted 6 buffers and rerouted the whole
-design; after two ECO passes (1 h 31 min, 1,146 violations left) r15 was
-stopped. Run r15b took r15's routed database on with the flow of `1447e59`,
-whose ECO repairs such a miss with one threshold swap and no route, and ran
-the ECO and every later step of `make signoff` on it. There `make signoff`
-passed every step: the project's checks, the views' readback and `signoff
-run`, which printed SIGNOFF PASS (28 passed;
-`runs/r15b_signoff_summary.txt`). Its figures are the ones in the table
-below.
+**Release 1.0 is commit `cf33f27`**, signed off by run r17
+(`runs/r17_release.rst`): `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+in a fresh clone of `cf33f27` with an empty `build/` passed every step,
+the project's checks, the floorplan check, the views and their readback,
+and `signoff run` printed SIGNOFF PASS (27 passed;
+`runs/r17_signoff_summary.txt`). `signoff run --release` on the same build
+printed SIGNOFF PASS (28 passed; `runs/r17_release_verdict.txt`). The RTL is
+frozen at commit `5cab07f` (specification, section 13.5) with the outline
+fixed at 158.220 x 237.330 um. Every stage of `make signoff` runs at one
+pinned thread count (12), and `make signoff` refuses another. The figures
+below are r17's. Commits after `cf33f27` change documents and the ECO's
+swap rule (`508ff2f`), which has run on r17's routed database alone and not
+in a full `make signoff`.
 
 Closed:
 
 * clock structure: one gate on each clock path, the tree ahead of the gates
   on `BUFx6f`, 64 registers a gate with balanced arrivals, macro leads set
-  in place; r15b's routed clock passes the clock check (315.8 ps, 76.4 ps,
-  leads 32.7 to 44.8 ps);
-* idle power: 14.64% of full load on r15b's routed netlist (r14: 17.55%);
-* data slew: no violation after routing (30% margin at global route);
-* repeatability: the clock tree stage writes byte-identical databases at a
-  fixed thread count, and r15's tree stage equals the trial built in the
-  previous session on the same placement;
-* views: the Liberty models take every arc value from the block's own
-  derated timing and pass the readback check on r15b (largest difference
-  7.1 ps at SS, 2.7 ps at FF, against 10 ps); `make signoff` runs the check;
-* interface: every port and register and the meetings of requests on one
-  resource are specified, and the bench checks them where they can be
-  aimed at (interface, section 6; specification, section 13.6);
-* integration notes: pin table, budgets and their relation to the SDC and
-  models, resets, scan chains, power grid, bumps and IR share, estimates.
+  in place; r17's routed clock passes the clock check (317.0 ps, 78.3 ps,
+  leads 31.8 to 45.5 ps);
+* hold at the plane inputs after routing: the global-route stage repairs
+  the functional inputs' hold with 15 ps more margin, and r17's ECO found
+  hold +4.0 ps at the fast corner with nothing to repair (r15 -0.5 ps, r16
+  -4.1 ps);
+* idle power: 14.61% of full load on r17's routed netlist;
+* data slew: no violation after routing;
+* views: the Liberty models pass the readback check on r17 (largest
+  difference 6.0 ps at SS, 2.8 ps at FF, against 10 ps), inside `make
+  signoff`;
+* interface, integration notes, release 1.0.
 
 Open (`signoff/pending` and the records):
 
-* ECO route: an ECO that inserts cells reroutes the whole design and did
-  not converge in r13 or r15; hold misses that a threshold swap can mend
-  no longer route;
-* the gate-enable setup paths of DR-32 are met but remain the worst paths;
-* r15b is not a clean single-commit run: its stages up to detailed route
-  ran at `5293bbb` in r15 and its ECO and later steps at `1447e59`;
-* release 1.0.
-
-The figures below come from r15b unless another run is named.
+* ECO route: the ECO's detailed route takes the whole design whenever a
+  repair changes a net. In r17 it converged (0 markers after 4 passes,
+  58 min) after a single threshold swap by the resizer; in r13, r15 and r16
+  it did not. The swap rule of `508ff2f` mends r17's case without a route,
+  but an ECO that inserts cells still reroutes everything;
+* repeatability (`tool:`): OpenROAD's detailed placement after the clock
+  tree mirrors cells differently between runs from identical inputs at 12
+  threads (r15, r16, r17 and two trial runs), so a rerun of `make signoff`
+  can differ from r17 from that stage on;
+* thin margins: setup +6.6 ps at a gate enable (DR-32), skew 78.3 of 80 ps,
+  idle power 14.61 of 15%;
+* mutant 104 (`!phase_b` inverted at `rtl/rdt_window.sv:344`) survives in a
+  class that the mutant check sets aside; no test for it has been added;
+* `signoff` checks DRC on 77 of the die's 384 windows and leaves 30,236
+  markers in 17 rules unjudged; its LVS traces metal and vias to the cells'
+  pins and extracts no device, since the kit has no LVS deck.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +5.3 ps (at a gate enable, DR-32) | r15b, `signoff` slack | met |
-| Hold at FF | 8 ps uncertainty | +0.1 ps (SS), +0.25 ps (FF), after one threshold swap in the ECO | r15b, `signoff` slack | met, thin |
-| Clock insertion, skew | 350 ps, 80 ps | 315.8 ps, 76.4 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r15b, `make clock-check` on the final database | met |
-| Macro clock lead | 40 +/- 20 ps | 32.7 ps (way 3) to 44.8 ps (context table) | r15b, `make clock-check` | met |
-| Clock slew at TT | 60 ps | 37.4 ps, the clock slew figure that `signoff` records; `signoff` clocks passes | r15b, `signoff` clocks | met |
-| Data slew at SS (Liberty) | 320 ps | no violation; `signoff` electrical passes | r15b, `signoff` electrical | met |
-| cfg_clk, scan shift | 10 ns | cfg_clk insertion 149.5 ps, skew 13.9 ps routed | r15b | met |
-| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r15b, `signoff` | met |
+| core_clk setup, SS 0.63 V 100 C, 5% OCV | 1.25 ns | +6.6 ps (at a gate enable, DR-32) | r17, `signoff` slack | met, thin |
+| Hold at FF | 8 ps uncertainty | +4.0 ps | r17, `signoff` slack | met |
+| Clock insertion, skew | 350 ps, 80 ps | 317.0 ps, 78.3 ps at SS with the macros counted (r11: 391.1, 107.5 ps) | r17, `make clock-check` on the final database | met |
+| Macro clock lead | 40 +/- 20 ps | 31.8 ps to 45.5 ps | r17, `make clock-check` | met |
+| Clock slew at TT | 60 ps | 37.1 ps | r17, `signoff` clocks | met |
+| Data slew at SS (Liberty) | 320 ps | no violation | r17, `signoff` electrical | met |
+| cfg_clk, scan shift | 10 ns | cfg_clk insertion 150.3 ps, skew 13.4 ps routed | r17 | met |
+| Port budgets | 500 / 560 / 690 ps, 4 ns | `sdc` and `constrained` pass | r17, `signoff` | met |
 | Response rate | 2.0 cycles per header | 2.000 | bench `workload` | met |
 | Read rate | 2.0 cycles per read | 2.000 | bench `workload` | met |
 | Header to placement latency | 8 cycles | 8 | bench `latency` | met |
-| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r15b | met |
-| Idle standard-cell power | 15% of full load | 14.64% (1.620 of 11.070 mW, TT, with the SPEF); r14 17.55% | `make idle-power`, r15b | met |
-| SLVT share | 32% of instances | 7.38% of 51,968 logic instances | cell audit, r15b | met |
-| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit, r15b | met |
-| Static IR drop | 3% per rail | 1.81% (12.6 mV) on the worse rail | `signoff` ir, r15b | met |
-| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r15b, `signoff` goals | met |
-| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 51,968 logic instances routed | r15b cell audit | 0.7% under the planned size |
-| Routing, DRC | no marker | 0 router markers after 5 passes; `signoff` drc and lvs pass | r15, r15b | met |
-| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r15b | met |
-| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r15b | met |
-| View readback | 10 ps | 7.1 ps at SS, 2.7 ps at FF | `make view-check`, r15b | met |
-| Full-load power | | 41.06 mW on the workload at TT (SRAMs at their assumed powers) | `signoff` power, r15b | figure |
+| Flops behind clock gates | 90% | 99.21% | `make gating-share`, r17 | met |
+| Idle standard-cell power | 15% of full load | 14.61% (1.621 of 11.096 mW, TT, with the SPEF) | `make idle-power`, r17 | met, thin |
+| SLVT share | 32% of instances | 7.35% of 52,229 logic instances | cell audit, r17 | met |
+| Off-list instances | 0 | 0, fill, taps and repair buffers included | cell audit, r17 | met |
+| Static IR drop | 3% per rail | 1.81% (12.65 mV) on the worse rail | `signoff` ir, r17 | met |
+| Outline, starting utilization | 158.220 x 237.330 um (locked 37,551 um2), 53% | 158.220 x 237.330 um (37,550 um2), 53.02% at the floorplan | r17, `signoff` goals | met |
+| Placed instances | planned size 52,334 (specification section 12; estimated at about 50,000) | 52,229 logic instances routed | r17 cell audit | 0.2% under the planned size |
+| Routing, DRC | no marker | 0 router markers after 7 passes, 0 after the ECO's route; `signoff` drc and lvs pass (see Open) | r17 | met |
+| Four-state reset, control outputs | no unknown | none | `make reset-sim`, r17 | met |
+| Scan shift through every chain | no mismatch | 8 chains, 10,816 flops of the routed netlist, no mismatch | `make scan-shift`, r17 | met |
+| View readback | 10 ps | 6.0 ps at SS, 2.8 ps at FF | `make view-check`, r17 | met |
+| Full-load power | | 41.08 mW on the workload at TT (SRAMs at their assumed powers) | `signoff` power, r17 | figure |
 
 The open items are listed in `signoff/pending`. The run records say what
-was run on which database. The last sign-off summary is r15b's
-(`runs/r15b_signoff_summary.txt`, with `runs/r15b_checks.txt`,
-`runs/r15b_audit.txt` and the recorded figures in `runs/signoff.csv`). CI
-passes in fresh clones of `e0cfcb0` (1,083 s) and `c13d993` (760 s); the
-commits after `c13d993` change documents only. `make model` on the frozen RTL repeats the recorded model
+was run on which database. The last sign-off summary is r17's
+(`runs/r17_signoff_summary.txt`, with `runs/r17_checks.txt`,
+`runs/r17_audit.txt`, `runs/r17_worst_paths.txt` and the recorded figures
+in `runs/signoff.csv`). CI
+passed in fresh clones of `e0cfcb0` (1,083 s) and `c13d993` (760 s); the
+flow changes since then (`cf33f27`, `508ff2f`) lie in the global-route and
+ECO stages, which CI does not reach. `make model` on the frozen RTL repeats the recorded model
 results (specification, section 13.4).
 
 ## Layout of the repository
