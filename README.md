@@ -98,9 +98,9 @@ was run on which database. The last sign-off summary is r17's
 (`runs/r17_signoff_summary.txt`, with `runs/r17_checks.txt`,
 `runs/r17_audit.txt`, `runs/r17_worst_paths.txt` and the recorded figures
 in `runs/signoff.csv`). CI
-passed in fresh clones of `e0cfcb0` (1,083 s) and `c13d993` (760 s); the
-flow changes since then (`cf33f27`, `508ff2f`) lie in the global-route and
-ECO stages, which CI does not reach. `make model` on the frozen RTL repeats the recorded model
+passed in fresh clones of `e0cfcb0` (1,083 s), `c13d993` (760 s) and
+`508ff2f` (561 s, with an empty HOME; `ci: 3 passed, 0 failed`); the
+commits after `508ff2f` change documents only. `make model` on the frozen RTL repeats the recorded model
 results (specification, section 13.4).
 
 ## Layout of the repository
