@@ -165,9 +165,9 @@ The findings are given in the table below. Runs set in code type, such as
        As first written, each apply carried the seeds and was refused under
        traffic.
      - Serious
-     - A seed change closes intake, drains both pipelines and then tests for
-       an empty table and stash. An apply with unchanged seeds takes effect
-       at once (Specification, section 5.1).
+     - A seed change holds the head descriptor in intake, drains both
+       pipelines and then tests for an empty table and stash. An apply with
+       unchanged seeds takes effect at once (Specification, section 5.1).
      - ``register_map`` run with applies during traffic
      - Closed: ``register_map`` passes at ``1c466b5``
    * - DR-12
@@ -508,8 +508,9 @@ The findings are given in the table below. Runs set in code type, such as
        armed. The Interface allowed only the value from before the reset or
        zero with ZERO_READ set.
      - Minor
-     - Interface, section 6: a read that starts after the reset ends returns the
-       value after the reset, with ZERO_READ set or not.
+     - Interface, section 5.4, gives the window after a core reset in which a
+       counter read may still complete with zero and set ZERO_READ, and a
+       read that starts later is answered normally.
      - Read in the first cycle after a core reset, ECO 1 bench
      - Open: bench of ECO 1
    * - ECO1-05

@@ -126,6 +126,9 @@ treat every read that it had open as lost and issue it again after the quiet
 period. The response lifetime, from the transfer of a request header to the
 arrival of its responses at the plane inputs, must stay below the quiet
 period, and a later response must be dropped before it reaches the block.
+The quiet period is counted under the configuration in force (Interface,
+section 4.6), so lowering TIMEOUT, EPOCH_LENGTH or SCAN_INTERVAL across a
+reset or during the quiet period shortens it.
 A configuration reset alone does not disturb traffic.
 
 2. Data Ports
@@ -239,6 +242,10 @@ handle to a new read, until the DMA engine has finished writing the payload
 of every descriptor of the message with reason 0. The chip must provide that
 order, for example by passing completions through the DMA engine after its
 writes, or by a write-done signal from the DMA engine to the scheduler.
+
+The scheduler must take completion records whether or not it can send new
+reads, because a full completion path stops response issue and, with it,
+the plane inputs (Interface, sections 4.2 and 4.5).
 
 3.3 Retransmit records
 ----------------------

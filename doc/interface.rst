@@ -50,8 +50,8 @@ All data ports are synchronous to ``core_clk`` and use a valid/ready
 handshake. A transfer takes place on a rising edge where valid and ready are
 both high. The block never lowers an asserted output valid, or changes the
 data under it, until the transfer has taken place, except at a core reset.
-An output valid never depends on the ready of the same port in the same
-cycle.
+Each source driving an input of the block must do the same. An output valid
+never depends on the ready of the same port in the same cycle.
 
 =============== ===== ===== ========================================
 Port            Dir   Width Description
@@ -203,7 +203,8 @@ A completion record ``sch_cpl_data`` leaves once for each message whose
 segments 0 to ``seg_count_m1`` have all been placed. It is offered on
 ``sch_cpl`` only after the message's last placement descriptor, the one with
 ``done`` = 1, has been transferred on ``dma_plc``. Descriptors leave in issue
-order, so every earlier descriptor has been transferred as well.
+order, so every earlier descriptor has been transferred as well. Completion
+records leave in the order of their done descriptors.
 
 ========= ============= ======================================================
 Bits      Field         Meaning
@@ -338,9 +339,16 @@ writes ahead of them cannot land. Intake is never held for this.
 
 An issued header sees the result of every header issued before it. The
 latency, from the edge that accepts a header to the edge that transfers its
-placement descriptor, is at most 8 cycles while ``dma_plc_ready`` is high and
-the header waits behind no other header. The sustained rate is one header
-every two cycles, shared by both planes.
+placement descriptor, is at most 8 cycles while ``dma_plc_ready`` is high, no
+completion record waits at ``sch_cpl``, and the header waits behind no other
+header. The sustained rate is one header every two cycles, shared by both
+planes.
+
+A full completion path also stops response issue, and the plane inputs with
+it. While ``sch_cpl_ready`` is low, completion records fill the completion
+FIFO and then the four-entry completion queue ahead of it. Once these lack
+room for the headers in flight, no header issues, both plane buffers fill,
+and ``pln0_hdr_ready`` and ``pln1_hdr_ready`` fall.
 
 4.3 Hash
 --------
@@ -419,6 +427,12 @@ A run is a sequence of consecutive cycles of one kind. A scheduler that
 waits for ``sch_rd_ready`` before it takes ``sch_rtx`` can deadlock with the
 tracker. The bound is derived in the specification, section 6.3.
 
+The scheduler must also take ``sch_cpl`` independently of ``sch_rd_ready``.
+A full completion path stops every response (section 4.2), so a scheduler
+that takes completions only while ``sch_rd_ready`` is high stops them all
+whenever the table is full, until an eviction frees a slot, which can take a
+whole message lifetime.
+
 4.6 Resets
 ----------
 
@@ -453,15 +467,19 @@ A core reset, alone or with the register reset:
   reset ends; plane headers are accepted from edge R3 and leave as
   unmatched;
 * asks the register file for the configuration again, and keeps intake
-  closed for a quiet period that ends when the epoch has advanced
-  ``TIMEOUT + 1`` times under the configuration received, counted from its
-  arrival. An epoch advance needs a full scan pass as well as
-  ``EPOCH_LENGTH + 1`` cycles (section 4.4), so the quiet period covers the
-  longest life of a message from before the reset. During that time plane
-  headers are still accepted and leave as unmatched, so a late response from
-  before the reset never matches a reused message ID. The DMA engine's
-  payload queues and the receive pipeline must be reset with ``core_rst_n``
-  (see the integration notes).
+  closed for a quiet period. The quiet period ends at the first epoch
+  advance, counted from the arrival of the configuration, that brings the
+  number of advances to at least the TIMEOUT in force plus one, so an apply
+  during the quiet period changes its length. An epoch advance needs a full
+  scan pass as well as ``EPOCH_LENGTH + 1`` cycles (section 4.4). The quiet
+  period covers the longest life of a message from before the reset only
+  when TIMEOUT, EPOCH_LENGTH and SCAN_INTERVAL are not lowered across the
+  reset or during the quiet period. During that time plane headers are
+  still accepted and leave as unmatched, so a late response from before the
+  reset does not match a reused message ID while the response lifetime
+  stays below the quiet period (Integration Notes, section 1.2). The DMA
+  engine's payload queues and the receive pipeline must be reset with
+  ``core_rst_n`` (see the integration notes).
 
 A register reset alone:
 
@@ -546,9 +564,11 @@ Bit            Access  Meaning
 CORE_RESET     RO      The core domain is in reset or clearing its memories
 APPLY_BUSY     RO      An apply is in progress; equal to CONTROL.APPLY
 APPLY_REFUSED  W1C     An apply was refused since the bit was last cleared
-QUIET          RO      Intake is closed for the quiet period after a reset
+QUIET          RO      Set from the end of a core reset, through the clear
+                       and the quiet period, until intake opens. Clear while
+                       the core is in reset
 ZERO_READ      W1C     A counter read completed with zero because the core
-                       domain was in reset
+                       domain was in reset or had just left it (section 5.4)
 ============== ======= =====================================================
 
 Status bits are seen through synchronizers, so they lag the core by a few
@@ -564,10 +584,12 @@ every configuration register to the core in one transfer.
 
 * If every seed equals the core's live seed, the new values take effect at
   once and the apply is accepted.
-* If any seed differs, the core closes intake, waits until both pipelines
-  have drained, and then takes the new values only if no message is open.
-  Otherwise it refuses the whole apply, sets APPLY_REFUSED and reopens
-  intake. The live configuration is then unchanged.
+* If any seed differs, the core holds the head descriptor in intake
+  (``sch_rd_ready`` still follows the input buffer), waits until both
+  pipelines have drained, and then takes the new values only if no message
+  is open. Otherwise it refuses the whole apply and sets APPLY_REFUSED, and
+  the live configuration is unchanged. In either case it then releases the
+  head descriptor.
 
 While an apply is in progress, a write to a configuration register waits
 until the apply is answered, which takes at most a few hundred core cycles
@@ -583,17 +605,24 @@ After each core reset the core asks for the configuration by itself
 (section 4.6). That transfer carries the register values at its start,
 whether they were applied or not, and it is always accepted, with new seeds
 as well. Values written while the core is in reset therefore take effect
-when it leaves reset.
+when it leaves reset. The transfer starts within twelve ``cfg_clk`` cycles
+after edge R3. A configuration write that completes before the reset ends is
+carried by it. One that completes after the reset ends may or may not be, and
+one that completes more than twelve ``cfg_clk`` cycles after edge R3 is not,
+so its value takes effect by an apply. The register reads back the written
+value in every case.
 
 5.4 Counter reads
 -----------------
 
 A read of a counter or of EPOCH samples the value in the core and returns it.
 The value is the counter's value at some cycle between the start and the end
-of the access. While the core domain is in reset, the read completes with
-zero and sets ZERO_READ. While the core clears its memories after a reset,
-with CORE_RESET still set, counters are read normally and ZERO_READ is not
-set.
+of the access. A read that finds the core domain in reset completes with
+zero and sets ZERO_READ. A counter read that starts before a core reset
+ends, or within four ``cfg_clk`` cycles after edge R3 (section 4.6), may
+still complete with zero and set ZERO_READ. A read that starts later is
+answered normally, also while the core clears its memories with CORE_RESET
+still set.
 
 6. Where requests meet
 ======================
@@ -644,9 +673,12 @@ Insert against lookup                  A header is never unmatched for a message
                                        request header has left. A header issued before
                                        its key was inserted is unmatched.
 Two descriptors to one destination     Consecutive message IDs in acceptance order.
-Seed apply during traffic              Intake closes and both pipelines drain. The apply
-                                       takes effect only with no message open, and is
-                                       otherwise refused with no change.
+Seed apply during traffic              The head descriptor is held in intake
+                                       (``sch_rd_ready`` still follows the input buffer)
+                                       and both pipelines drain. The apply takes effect
+                                       only with no message open, and is otherwise
+                                       refused with no change. The head descriptor is then
+                                       released.
 Apply with unchanged seeds             Takes effect at once while traffic continues.
 Register write during an apply         Waits for the apply's answer, then completes.
 CONTROL write during an apply          No effect. Bit 0 clear does not withdraw the
@@ -670,9 +702,9 @@ Counter read against a core reset      A read that meets the start of the reset 
                                        either the value at some cycle between the start
                                        of the access and edge 2, or zero with ZERO_READ
                                        set. A read that starts after the reset ends
-                                       returns the value after the reset, with ZERO_READ
-                                       set or not. During the clear that follows,
-                                       counters are read normally (section 5.4).
+                                       returns zero with ZERO_READ set only within the
+                                       window of section 5.4, and otherwise the value
+                                       after the reset, also during the clear.
 Core reset alone                       As section 4.6. The register side is unaffected,
                                        and a counter read during the reset returns zero
                                        with ZERO_READ set.

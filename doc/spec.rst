@@ -223,7 +223,7 @@ S5 loads the placement output register directly when the placement FIFO is
 empty. Latency is counted from the edge that accepts a header into its plane
 buffer to the edge that transfers its descriptor. The edges are counted in the
 table below for a header that waits behind no other, with ``dma_plc_ready``
-high.
+high and no completion record waiting at ``sch_cpl``.
 
 =========================== ================= =================
 Event                       Accepting edge    Accepting edge
@@ -408,11 +408,10 @@ APPLY_REFUSED                      Set by a refusal and held until written with
 Cancel                             Writing CONTROL with bit 0 clear has no
                                    effect.
 ZERO_READ                          A counter read completes with zero and sets
-                                   ZERO_READ while the core is in reset, when
-                                   the reset is asserted during the read, and
-                                   for a few cycles after it ends. While the
-                                   core clears its memories, counters are read
-                                   normally.
+                                   ZERO_READ while the register side sees the
+                                   core unarmed, which covers the reset and
+                                   the first cycles after it. Interface,
+                                   section 5.4, gives the window.
 Access across a register reset     A request still high when a register reset
                                    ends is taken as a new access once the
                                    reload has finished.
@@ -473,11 +472,12 @@ aging registers and the apply rules are given in Interface, section 5.
 Configuration reaches the core only by an apply, which sends all
 configuration registers in one transfer.
 
-An apply that changes a hash seed closes intake and waits for both pipelines
-to drain, because a descriptor hashed with the old seeds and inserted after
-the change could not be found. The new values then take effect only if the
-table and stash are empty. Otherwise the apply is refused and flagged, and
-intake reopens. An apply that leaves the seeds unchanged takes effect at
+An apply that changes a hash seed holds the head descriptor in intake
+(``sch_rd_ready`` still follows the input buffer) and waits for both
+pipelines to drain, because a descriptor hashed with the old seeds and
+inserted after the change could not be found. The new values then take
+effect only if the table and stash are empty. Otherwise the apply is refused
+and flagged. In either case the head descriptor is then released. An apply that leaves the seeds unchanged takes effect at
 once.
 
 5.2 Crossings
@@ -513,9 +513,11 @@ and a status flag (Interface, section 5.4).
 
 A core reset alone drops all open messages without records, clears the
 context table and windows through ``rdt_init``, and asks the register file for
-the configuration again. Intake then stays closed for the programmed response
-lifetime, while plane headers are accepted and leave as unmatched. A late
-response from before the reset therefore cannot match a reused message ID.
+the configuration again. Intake then stays closed for the quiet period of
+Interface, section 4.6, while plane headers are accepted and leave as
+unmatched. A late response from before the reset therefore cannot match a
+reused message ID, as long as the response lifetime stays below the quiet
+period (Integration Notes, section 1.2).
 The DMA engine's payload queues and the receive pipeline must reset with
 ``core_rst_n`` (Integration Notes, section 1.2).
 
@@ -1467,6 +1469,9 @@ Cell-list audit                 Section 9
 Shift simulation                Each chain shifts through (Integration
                                 Notes, section 5)
 Four-state reset simulation     No control output unknown after reset
+Register port around a core     Interface, sections 5.3 and 5.4: a zero
+reset                           read starts by cfg_clk edge 4 after R3,
+                                the transfer by edge 12
 =============================== =========================================
 
 Results of the flow are kept in the run records.
@@ -1541,13 +1546,17 @@ The testbench has these further gaps:
   against keys of other destinations.
 * The epoch pace check is only as tight as the EPOCH read, about 115
   cycles, and the scan pace of each way is not timed.
-* Some meetings of section 6 of the Interface are not aimed at: a
-  refusal in the cycle of a clearing STATUS write (behind a synchronizer),
-  an apply already in flight when a core reset falls, a counter read within
-  four cycles after a core reset ends, and a write during the transfer
-  after a reset. Reads and CONTROL or STATUS writes that must not wait
-  behind an apply are checked only while the core is in reset, since an
-  apply lasts a few cycles.
+* A refusal in the cycle of a clearing STATUS write (behind a
+  synchronizer) is not aimed at. An apply or a counter read in flight when
+  a core reset falls, counter reads just after a core reset and writes
+  against the transfer after it are measured only by the register port
+  probe (``make cfg-reset-probe``), outside the bench, so coverage and
+  mutants do not see them. The probe simulates with zero delay, so a
+  synchronizer that takes an extra cycle to resolve is allowed for by
+  reasoning, one ``cfg_clk`` edge for each crossing into ``cfg_clk`` on
+  the worst path (run r20). Reads and CONTROL or STATUS writes that must
+  not wait behind an apply are checked only while the core is in reset,
+  since an apply lasts a few cycles.
 * ``TIMEOUT`` 15 acting as 14 is not seen, since the model's lifetime bound
   is one epoch looser.
 * A seed change whose folded value is zero for a way leaves that way's

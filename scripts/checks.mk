@@ -86,3 +86,15 @@ checks:
 	$(if $(wildcard $(SCAN_NETLIST)),,echo "== scan-shift not run: $(SCAN_NETLIST) does not exist yet";) \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS: $(CHECKS_NOW)"
+
+# ----------------------------------------------------------------------------
+# Register port around a core reset
+# ----------------------------------------------------------------------------
+
+# Bounds go to the bench as plusargs, for example
+# PROBE_ARGS="+zero_read_bound=4 +transfer_bound=12"
+.PHONY: cfg-reset-probe
+
+cfg-reset-probe:
+	@mkdir -p $(CHECKS_BUILD)
+	PROBE_BUILD=$(CHECKS_BUILD)/cfg_reset_probe scripts/cfg_reset_probe.sh $(PROBE_ARGS)

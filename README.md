@@ -37,7 +37,7 @@ the released RTL with the flow of this checkout's release part. Every
 release step passed, `signoff run signoff/rdt_tracker.toml` printed
 SIGNOFF PASS (27 passed; `runs/r19_signoff_summary.txt`), and only the
 ECO 1 steps failed. Commits after `7c7fc4d` change documents, CI, the ECO's
-functional patch step and its guard.
+functional patch step and its guard, and add the register port probe.
 
 Closed since release 1.0:
 
@@ -54,7 +54,15 @@ Closed since release 1.0:
   0xFFFFF to 0 with responses on both planes;
 * DRC sample: `signoff run --only drc` with seeds 1 to 4 on r19's GDS
   passed each time, 205 distinct windows of 384 with the draw of `make
-  signoff` (r19 record, section 4).
+  signoff` (r19 record, section 4);
+* Interface and specification: the latency condition and completion
+  back-pressure, completion order, the input handshake rule, QUIET, the
+  quiet period under an apply, a seed apply at `sch_rd_ready`, the window
+  after a core reset in which a counter read may still return zero (four
+  `cfg_clk` cycles) and the start of the configuration transfer after it
+  (twelve). The last two rest on the register port probe `make
+  cfg-reset-probe` (run r20: 79,345 trials, zero reads up to edge 2 and
+  the transfer by edge 6 in zero-delay simulation).
 
 Open (`signoff/pending` and the records):
 
@@ -141,4 +149,5 @@ project's sign-off. `build/` holds every result.
 | `make bench-long` | The long run `msgid_wrap`, which takes a message ID across its wrap (2.1 million cycles, about 45 s); `make signoff` runs it |
 | `make proof` | The k-induction proof that mutant 104 is equivalent at the ports, and the same proof failing on a copy loaded from the wrong stage (SymbiYosys with Yices, about 8 min; not run in CI) |
 | `make eco1-src`, `eco1-flow` | ECO 1: the patched RTL and testbench under `build/flow/eco1/src`, then its layout from the released final database |
+| `make cfg-reset-probe` | Register port around a core reset: counter reads that return zero and configuration writes against the transfer after the reset, swept over reset lengths and offsets, held to the Interface's bounds (about 2.5 min; not run in CI) |
 | `make model` | The Murphi models of the protocol and the response pipeline, six runs (needs the Debian package `rumur`; not run in CI) |
