@@ -38,6 +38,7 @@ r15   ``5cab07f``  ``5293bbb``  ECO route        +5.3     0        -0.5   0     
 r15b  ``5cab07f``  ``1447e59``  Sign-off         +5.3     0        +0.1   0         0     8,253
 r18   ``5cab07f``  ``1b97793``  ECO route trials +1.4     0        +0.9   0         0     8,270
 r19   ``5cab07f``  ``7c7fc4d``  Sign-off         +2.0     0        +3.4   0         0     8,285
+r20   ``5cab07f``  ``22f8f7e``  RTL simulation
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -161,4 +162,10 @@ r19    ``r19_flow.rst``            make signoff in a fresh clone of 7c7fc4d:
                                    clock tree stage repeats byte for byte;
                                    ECO 1 fails for want of its functional
                                    patch; DRC passes in five draws
+r20    ``r20_reset_probe.rst``     The register port probe after a core
+                                   reset: zero reads start by cfg_clk edge
+                                   2 and the transfer by edge 6 in 79,345
+                                   trials, 4 and 8 with one more cycle for
+                                   each synchronizer; the Interface states
+                                   four and twelve
 ====== =========================== ===========================================
