@@ -141,8 +141,8 @@ The findings are given in the table below. Runs set in code type, such as
        the fabric. That response was placed into the new buffer, and the
        real segment was discarded.
      - Serious
-     - Intake stays closed for the programmed response lifetime after a core
-       reset while plane headers are discarded, and the DMA payload queues
+     - Intake stays closed for the quiet period after a core reset while
+       plane headers leave as unmatched, and the DMA payload queues
        and the receive pipeline reset with ``core_rst_n`` (Specification,
        section 5.3, Integration Notes, section 1.2).
      - ``core_reset`` run with late responses injected after the reset

@@ -116,7 +116,8 @@ outside for a header that the tracker had already accepted would then never
 get its descriptor, and the DMA engine's plane order would be off by that
 payload from then on. A late response still in the fabric is handled inside
 the block, which keeps intake closed for a quiet period after the reset and
-leaves such headers unmatched.
+leaves such headers unmatched, as long as the response lifetime stays below
+the quiet period (next paragraph).
 
 The scheduler gets no completion or retransmit record for a read that was
 open at a core reset. It sees ``sch_rd_ready`` low while the block clears its
@@ -124,12 +125,13 @@ memories and through the quiet period, which lasts up to about 2.46 ms at the
 largest register settings (Specification, section 6.3). The scheduler must
 treat every read that it had open as lost and issue it again after the quiet
 period. The response lifetime, from the transfer of a request header to the
-arrival of its responses at the plane inputs, must stay below the quiet
-period, and a later response must be dropped before it reaches the block.
-The quiet period is counted under the configuration in force (Interface,
-section 4.6), so lowering TIMEOUT, EPOCH_LENGTH or SCAN_INTERVAL across a
-reset or during the quiet period shortens it.
-A configuration reset alone does not disturb traffic.
+issue of its responses into the response pipeline, which includes their wait
+in the plane input buffers, must stay below the quiet period, and a later
+response must be dropped before it reaches the block. The quiet period is
+counted under the configuration in force (Interface, section 4.6), so
+lowering TIMEOUT, EPOCH_LENGTH or SCAN_INTERVAL across a reset or during the
+quiet period shortens it. A configuration reset alone does not disturb
+traffic.
 
 2. Data Ports
 =============

@@ -50,7 +50,8 @@ All data ports are synchronous to ``core_clk`` and use a valid/ready
 handshake. A transfer takes place on a rising edge where valid and ready are
 both high. The block never lowers an asserted output valid, or changes the
 data under it, until the transfer has taken place, except at a core reset.
-Each source driving an input of the block must do the same. An output valid
+Each source that drives a valid and its data into the block must do the
+same. An output valid
 never depends on the ready of the same port in the same cycle.
 
 =============== ===== ===== ========================================
@@ -281,13 +282,16 @@ reset and advances by one, modulo 4, after every insert. A message stays in
 its slot or stash entry until it completes or is evicted.
 
 Accepted descriptors wait in a two-entry input buffer, and
-``sch_rd_ready`` is high whenever that buffer has room. A descriptor leaves
-the buffer for the intake pipeline, where it is held only in the cases below,
-so up to two more descriptors are accepted behind a held one:
+``sch_rd_ready`` is high whenever that buffer has room. A descriptor is held
+only in the cases below:
 
 * the four candidate slots of its key and every stash entry are full;
 * the request FIFO lacks room for every descriptor in flight;
 * a seed apply is draining the pipelines (section 5.3).
+
+A descriptor held for the first reason has left the input buffer, so up to
+two more are accepted behind it. The other two hold the head descriptor in
+the input buffer, so one more is accepted behind it.
 
 The TABLE_FULL_CYCLES counter (section 5.1) counts the ``core_clk``
 cycles in which a descriptor is held for the first of these reasons. Such a
@@ -340,8 +344,8 @@ writes ahead of them cannot land. Intake is never held for this.
 An issued header sees the result of every header issued before it. The
 latency, from the edge that accepts a header to the edge that transfers its
 placement descriptor, is at most 8 cycles while ``dma_plc_ready`` is high, no
-completion record waits at ``sch_cpl``, and the header waits behind no other
-header. The sustained rate is one header every two cycles, shared by both
+completion record waits at ``sch_cpl``, no insert, eviction or seed apply
+holds response issue, and the header waits behind no other header. The sustained rate is one header every two cycles, shared by both
 planes.
 
 A full completion path also stops response issue, and the plane inputs with
@@ -429,8 +433,8 @@ tracker. The bound is derived in the specification, section 6.3.
 
 The scheduler must also take ``sch_cpl`` independently of ``sch_rd_ready``.
 A full completion path stops every response (section 4.2), so a scheduler
-that takes completions only while ``sch_rd_ready`` is high stops them all
-whenever the table is full, until an eviction frees a slot, which can take a
+that takes completions only while ``sch_rd_ready`` is high stops every
+response whenever the table is full, until an eviction frees a slot, which can take a
 whole message lifetime.
 
 4.6 Resets
@@ -467,19 +471,22 @@ A core reset, alone or with the register reset:
   reset ends; plane headers are accepted from edge R3 and leave as
   unmatched;
 * asks the register file for the configuration again, and keeps intake
-  closed for a quiet period. The quiet period ends at the first epoch
-  advance, counted from the arrival of the configuration, that brings the
-  number of advances to at least the TIMEOUT in force plus one, so an apply
-  during the quiet period changes its length. An epoch advance needs a full
-  scan pass as well as ``EPOCH_LENGTH + 1`` cycles (section 4.4). The quiet
-  period covers the longest life of a message from before the reset only
-  when TIMEOUT, EPOCH_LENGTH and SCAN_INTERVAL are not lowered across the
-  reset or during the quiet period. During that time plane headers are
-  still accepted and leave as unmatched, so a late response from before the
-  reset does not match a reused message ID while the response lifetime
-  stays below the quiet period (Integration Notes, section 1.2). The DMA
-  engine's payload queues and the receive pipeline must be reset with
-  ``core_rst_n`` (see the integration notes).
+  closed for a quiet period, during which plane headers are still accepted
+  and leave as unmatched.
+
+The quiet period ends at the first epoch advance, counted from the arrival
+of the configuration, that brings the number of advances to at least the
+TIMEOUT in force plus one. An apply during the quiet period therefore
+changes its length. An epoch advance needs a full scan pass as well as
+``EPOCH_LENGTH + 1`` cycles (section 4.4). The quiet period covers the
+longest life of a message from before the reset only when TIMEOUT,
+EPOCH_LENGTH and SCAN_INTERVAL are not lowered across the reset or during
+the quiet period, and no stand on a full retransmit FIFO lengthened that
+life (section 4.5). A late response from before the reset then does not
+match a reused message ID while the response lifetime stays below the quiet
+period (Integration Notes, section 1.2). The DMA engine's payload queues and
+the receive pipeline must be reset with ``core_rst_n`` (see the integration
+notes).
 
 A register reset alone:
 
@@ -565,8 +572,8 @@ CORE_RESET     RO      The core domain is in reset or clearing its memories
 APPLY_BUSY     RO      An apply is in progress; equal to CONTROL.APPLY
 APPLY_REFUSED  W1C     An apply was refused since the bit was last cleared
 QUIET          RO      Set from the end of a core reset, through the clear
-                       and the quiet period, until intake opens. Clear while
-                       the core is in reset
+                       and the quiet period, until intake opens, and clear
+                       while the core is in reset
 ZERO_READ      W1C     A counter read completed with zero because the core
                        domain was in reset or had just left it (section 5.4)
 ============== ======= =====================================================
@@ -595,9 +602,8 @@ While an apply is in progress, a write to a configuration register waits
 until the apply is answered, which takes at most a few hundred core cycles
 once the core is out of reset, unless a descriptor waits in intake for a
 slot. An apply that changes a seed then waits until an eviction frees one.
-Such a write also waits while the transfer
-after a core reset is in flight. Reads, and writes to CONTROL and STATUS,
-never wait. While the core domain is in reset, no apply is answered. Writes
+Such a write also waits while the transfer after a core reset is in flight.
+Reads, and writes to CONTROL and STATUS, never wait. While the core domain is in reset, no apply is answered. Writes
 are then not held, and a pending apply is answered once the core has left
 reset and taken the configuration.
 
@@ -651,7 +657,8 @@ Completion against its last placement  The completion record is offered on ``sch
                                        earlier descriptor, has been transferred on
                                        ``dma_plc``. While ``dma_plc_ready`` is low the
                                        record waits inside the tracker, and response
-                                       issue may stop.
+                                       issue may stop. A full completion path also
+                                       stops response issue (section 4.2).
 Eviction against an in-flight header   A header issued before the eviction sees the
                                        message, and one issued after is unmatched. The
                                        retransmit record's window base counts every

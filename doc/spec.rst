@@ -212,7 +212,8 @@ section 3.4, and each reason has its counter.
 
 Response issue holds in the cases below:
 
-* the placement or completion FIFO lacks room for all headers in flight;
+* the placement FIFO or the completion queue lacks room for all headers in
+  flight;
 * the base-write buffer has fewer free entries than the headers in S2 and S4
   plus one, so that every base write finds an entry;
 * for one frame, when an aging read has waited 64 frames (section 4);
@@ -223,7 +224,8 @@ S5 loads the placement output register directly when the placement FIFO is
 empty. Latency is counted from the edge that accepts a header into its plane
 buffer to the edge that transfers its descriptor. The edges are counted in the
 table below for a header that waits behind no other, with ``dma_plc_ready``
-high and no completion record waiting at ``sch_cpl``.
+high, no completion record waiting at ``sch_cpl`` and no hold of the list
+above.
 
 =========================== ================= =================
 Event                       Accepting edge    Accepting edge
@@ -408,10 +410,10 @@ APPLY_REFUSED                      Set by a refusal and held until written with
 Cancel                             Writing CONTROL with bit 0 clear has no
                                    effect.
 ZERO_READ                          A counter read completes with zero and sets
-                                   ZERO_READ while the register side sees the
-                                   core unarmed, which covers the reset and
-                                   the first cycles after it. Interface,
-                                   section 5.4, gives the window.
+                                   ZERO_READ until the register side sees the
+                                   core ready after a reset, which covers the
+                                   reset and the first cycles after it.
+                                   Interface, section 5.4, gives the window.
 Access across a register reset     A request still high when a register reset
                                    ends is taken as a new access once the
                                    reload has finished.
@@ -477,8 +479,8 @@ An apply that changes a hash seed holds the head descriptor in intake
 pipelines to drain, because a descriptor hashed with the old seeds and
 inserted after the change could not be found. The new values then take
 effect only if the table and stash are empty. Otherwise the apply is refused
-and flagged. In either case the head descriptor is then released. An apply that leaves the seeds unchanged takes effect at
-once.
+and flagged. In either case the head descriptor is then released. An apply
+that leaves the seeds unchanged takes effect at once.
 
 5.2 Crossings
 -------------
@@ -505,8 +507,8 @@ Resets               port to each Reset synchronizers (section 2.2)
 
 Both sides of the configuration handshake reset to the idle level, so a reset
 of either side cannot create a transfer. A register access always completes.
-While the core domain is in reset, a read of a core value completes with zero
-and a status flag (Interface, section 5.4).
+Around a core reset, a read of a core value can complete with zero and a
+status flag (Interface, section 5.4).
 
 5.3 Reset of one domain
 -----------------------
@@ -1469,9 +1471,9 @@ Cell-list audit                 Section 9
 Shift simulation                Each chain shifts through (Integration
                                 Notes, section 5)
 Four-state reset simulation     No control output unknown after reset
-Register port around a core     Interface, sections 5.3 and 5.4: a zero
-reset                           read starts by cfg_clk edge 4 after R3,
-                                the transfer by edge 12
+Register port around a core     Interface, sections 5.3 and 5.4, for
+reset                           zero reads and the transfer after a
+                                core reset
 =============================== =========================================
 
 Results of the flow are kept in the run records.
@@ -1547,16 +1549,18 @@ The testbench has these further gaps:
 * The epoch pace check is only as tight as the EPOCH read, about 115
   cycles, and the scan pace of each way is not timed.
 * A refusal in the cycle of a clearing STATUS write (behind a
-  synchronizer) is not aimed at. An apply or a counter read in flight when
-  a core reset falls, counter reads just after a core reset and writes
-  against the transfer after it are measured only by the register port
-  probe (``make cfg-reset-probe``), outside the bench, so coverage and
-  mutants do not see them. The probe simulates with zero delay, so a
+  synchronizer) is not aimed at. The bench meets a core reset with a read
+  or an apply only at a few offsets (``core_reset``, and the ECO's read of
+  0x1E). Only the register port probe (``make cfg-reset-probe``) sweeps an
+  apply or a counter read in flight at a core reset, counter reads just
+  after it and writes against the transfer after it, and it runs outside
+  the bench, so coverage and mutants do not see it. The probe simulates with zero delay, so a
   synchronizer that takes an extra cycle to resolve is allowed for by
   reasoning, one ``cfg_clk`` edge for each crossing into ``cfg_clk`` on
   the worst path (run r20). Reads and CONTROL or STATUS writes that must
   not wait behind an apply are checked only while the core is in reset,
-  since an apply lasts a few cycles.
+  since an apply to a running core is answered in about 73 core cycles
+  (run r20).
 * ``TIMEOUT`` 15 acting as 14 is not seen, since the model's lifetime bound
   is one epoch looser.
 * A seed change whose folded value is zero for a way leaves that way's

@@ -57,12 +57,12 @@ Closed since release 1.0:
   signoff` (r19 record, section 4);
 * Interface and specification: the latency condition and completion
   back-pressure, completion order, the input handshake rule, QUIET, the
-  quiet period under an apply, a seed apply at `sch_rd_ready`, the window
-  after a core reset in which a counter read may still return zero (four
-  `cfg_clk` cycles) and the start of the configuration transfer after it
-  (twelve). The last two rest on the register port probe `make
-  cfg-reset-probe` (run r20: 79,345 trials, zero reads up to edge 2 and
-  the transfer by edge 6 in zero-delay simulation).
+  quiet period under an apply, `sch_rd_ready` during a seed apply, the
+  window after a core reset in which a counter read may still return zero
+  and the start of the configuration transfer after it. The last two rest
+  on the register port probe `make cfg-reset-probe` (run r20: 79,345
+  trials, zero reads up to `cfg_clk` edge 2 and the transfer by edge 6 in
+  zero-delay simulation).
 
 Open (`signoff/pending` and the records):
 
