@@ -295,8 +295,7 @@ the input buffer, so one more is accepted behind it.
 
 The TABLE_FULL_CYCLES counter (section 5.1) counts the ``core_clk``
 cycles in which a descriptor is held for the first of these reasons. Such a
-descriptor has left the input buffer and tries for a slot in the phase A
-cycle of every two-cycle frame. After a core reset, the cycle that ends at
+descriptor tries for a slot in the phase A cycle of every two-cycle frame. After a core reset, the cycle that ends at
 edge R3 is a phase A cycle, and so is every second cycle after it. A
 descriptor first tries in the second phase A cycle after the edge that
 accepted it, or in the first phase A cycle after its predecessor's
