@@ -39,6 +39,7 @@ r15b  ``5cab07f``  ``1447e59``  Sign-off         +5.3     0        +0.1   0     
 r18   ``5cab07f``  ``1b97793``  ECO route trials +1.4     0        +0.9   0         0     8,270
 r19   ``5cab07f``  ``7c7fc4d``  Sign-off         +2.0     0        +3.4   0         0     8,285
 r20   ``5cab07f``  ``22f8f7e``  RTL simulation
+r21   ``5cab07f``  ``46214f8``  GDS (twice)      +5.0     0        +4.2   0         0     8,285
 ===== ============ ============ ================ ======== ======== ====== ========= ===== ==========
 
 Clocks are ideal in r01 to r03, so their slack leaves out skew and the
@@ -168,4 +169,9 @@ r20    ``r20_reset_probe.rst``     The register port probe after a core
                                    trials, 4 and 8 with one more cycle for
                                    each synchronizer; the Interface states
                                    four and twelve
+r21    ``r21_repeat.rst``          Two full runs from one clock tree on one
+                                   machine are byte-equal (three global
+                                   routes too), but differ from r19 from the
+                                   same tree (ECO setup +5.0 against
+                                   +2.0 ps); the repeatability row stays open
 ====== =========================== ===========================================

@@ -46,7 +46,8 @@ Closed since release 1.0:
   in 41 s to 0 markers, with the wires of the other 53,368 nets equal to
   the start by a comparison of the DEFs (`runs/r18_eco_route.rst`);
 * repeatability of the clock tree stage: mirroring is left out there, and
-  four trial runs and r19 wrote byte-equal databases (HPWL +0.9%);
+  four trial runs, r19 and r21 on a replaced machine wrote byte-equal
+  databases (HPWL +0.9%);
 * mutant 104 is proved equivalent at the ports by k-induction (`make
   proof`), and the proof fails on a copy loaded from the wrong stage;
 * message IDs across their wrap: the long run `msgid_wrap` (`make
@@ -67,8 +68,10 @@ Closed since release 1.0:
 Open (`signoff/pending` and the records):
 
 * ECO 1 layout, release 1.1 (above);
-* repeatability (`tool:`) after the clock tree stage: the global route
-  stage still mirrors, and no second full run was made;
+* repeatability (`tool:`) after the clock tree stage: two full runs from
+  one tree on one machine agree byte for byte, but differ from r19 from
+  the same tree (ECO setup +5.0 against +2.0 ps), so a rebuild on another
+  machine gives its own database (`runs/r21_repeat.rst`);
 * thin margins: setup +2.0 ps at a gate enable (DR-32; the gate's clock
   arrives 156 ps before the launching register's, and the routed skew of
   76.1 ps leaves 3.9 ps for a later tap, so none was tried), skew 76.1 of
