@@ -114,7 +114,7 @@ The run records say what was run on which database. r19's sign-off
 summary, checks, audit and worst path are in `runs/r19_*.txt`, and the
 recorded figures in `runs/signoff.csv`. CI passed in fresh clones of
 `e0cfcb0` (1,083 s), `c13d993` (760 s) and `508ff2f` (561 s, with an
-empty HOME), and in a fresh clone of `c619500` with an empty HOME (430 s; `ci: 4 passed, 0 failed`, the ECO's bench included). `make model` on the frozen RTL repeats the recorded model results (specification, section 13.4).
+empty HOME), in a fresh clone of `c619500` with an empty HOME (430 s; `ci: 4 passed, 0 failed`, the ECO's bench included), and in a fresh clone of `aa929ff` with an empty HOME (449 s; `ci: 4 passed, 0 failed`). `make model` on the frozen RTL repeats the recorded model results (specification, section 13.4).
 
 ## Layout of the repository
 
